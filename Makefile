@@ -33,7 +33,7 @@ FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH) $(DONT_USE_FLOW) $(call sett
 PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH) $(call settings_hash,CLOCK TREE),flow/pins.tcl flow/scan_stitch.tcl flow/check_place.tcl)
 CTS_HASH := $(call content_hash,$(PLACE_HASH) $(call settings_hash,GLOBAL ROUTE),flow/cts_prepare.tcl flow/post_cts.tcl flow/clock_report.tcl)
 GRT_HASH := $(call content_hash,$(CTS_HASH) $(call settings_hash,DETAILED ROUTE),flow/post_grt.tcl)
-ROUTE_HASH := $(call content_hash,$(GRT_HASH) $(call settings_hash,FINAL),flow/pre_drt.tcl flow/post_drt.tcl)
+ROUTE_HASH := $(call content_hash,$(GRT_HASH) $(call settings_hash,FINAL),flow/post_drt.tcl)
 FINAL_HASH := $(call content_hash,$(ROUTE_HASH) $(call settings_hash,REPORTS),flow/final_prepare.tcl flow/final_report.tcl)
 
 .PHONY: synth floorplan place cts grt route final views early check-floorplan check-floorplan-selftest
@@ -134,11 +134,17 @@ FLOORPLAN_CHECK = FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb PLACED_DB=$(RESULTS)/3
 check-floorplan: place
 	FLOW_SETTINGS=flow/config.mk $(FLOORPLAN_CHECK)
 
-# The bad settings raise the top routing layer to M9, which must fail.
+# The bad settings raise the top routing layer to M9, and the bad floorplan
+# moves one SRAM off the M4 tracks: each must fail.
 check-floorplan-selftest: place
 	FLOW_SETTINGS=tests/cases/floorplan_bad_settings.mk $(FLOORPLAN_CHECK) > $(WORK_HOME)/floorplan_selftest.log; \
 	status=$$?; cat $(WORK_HOME)/floorplan_selftest.log; \
 	test $$status -eq 1 && grep -q "^FAIL layers: MAX_ROUTING_LAYER is M9" $(WORK_HOME)/floorplan_selftest.log
+	FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb OUT_DB=$(WORK_HOME)/floorplan_off_track.odb \
+		openroad -exit -no_splash -threads 1 tests/cases/floorplan_macro_off_track.tcl
+	FLOW_SETTINGS=flow/config.mk $(subst $(RESULTS)/2_floorplan.odb,$(WORK_HOME)/floorplan_off_track.odb,$(FLOORPLAN_CHECK)) > $(WORK_HOME)/floorplan_selftest_tracks.log; \
+	status=$$?; cat $(WORK_HOME)/floorplan_selftest_tracks.log; \
+	test $$status -eq 1 && grep -q "^FAIL tracks: u_acc3 has .* M4 pin shapes off the M4 tracks" $(WORK_HOME)/floorplan_selftest_tracks.log
 
 include mk/checks.mk
 include mk/project.mk

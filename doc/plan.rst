@@ -374,6 +374,20 @@ utilization that needs 29,970 um2, so the core is 181.44 um high (336 rows of
 and is 167.508 x 183.600 um, an aspect of 1.10:1 (run ``place-repro``,
 ``build/rtu/logs/2_1_floorplan.log``).
 
+RTL freeze: the RTL of commit a82525f (2026-12-21) is frozen, and the outline
+above is fixed from it in ``flow/config.mk`` (``CORE_AREA`` 1.080 1.080
+166.428 182.520, ``DIE_AREA`` 0 0 167.508 183.600; 30,755 um2 of die). From
+here on a change to ``rtl/`` needs a reason from a report, a review finding or
+a failing test, named in its commit message.
+
+The macros stand on a y grid of 2.16 um, the least common multiple of the
+0.27 um row and the 48 nm M4 pitch, so that every SRAM pin lies on an M4
+track (their pin centres are 60 nm above a multiple of 48 nm from the macro
+origin, and the M4 tracks start at 12 nm). The bottom macros therefore stand
+at y = 2.16 um, 1.08 um above the core edge; the rows under them are cut by
+the halo. ``scripts/check_floorplan.tcl`` checks every SRAM signal pin
+against the M4 tracks.
+
 Power uses M1 and M2 rails, M5 and M6 straps, and the block's supply straps and
 pins on M8 and M9. Signals use M2 to M7. Cells are LVT by default, and SLVT is
 used only where a path needs it, for at most 25% of the cells.

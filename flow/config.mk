@@ -35,7 +35,11 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-# The outline comes from the synthesized area at 56% utilization.
+# The outline is fixed at RTL freeze: flow/outline.tcl derived it from the
+# frozen netlist at 56% utilization (doc/plan.rst, Floorplan), and derives
+# it again when these two lines are taken out.
+export CORE_AREA = 1.080 1.080 166.428 182.520
+export DIE_AREA = 0 0 167.508 183.600
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -79,7 +83,6 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_drt.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_drt.tcl
 
 # FINAL

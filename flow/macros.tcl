@@ -3,15 +3,25 @@
 # order from west to east. Facing pairs share a logic channel, and the small
 # memories are stacked in pairs. R0 puts the pins on the west edge, MY on
 # the east edge.
+#
+# The SRAM pins are M4 bars whose centres stand 60 nm above a multiple of
+# 528 nm from the macro's origin, and the M4 tracks run every 48 nm from
+# 12 nm. A macro whose y is a multiple of 48 nm puts every pin on a track;
+# one that also stands on a row boundary needs a y that is a multiple of
+# 2.16 um (the least common multiple of 48 nm and the 270 nm row).
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $micron}]
-set row_height [expr {double([$site getHeight]) / $micron}]
 set core_left [expr {double([$core xMin]) / $micron}]
 set core_bottom [expr {double([$core yMin]) / $micron}]
 set channel $::env(MACRO_CHANNEL)
+
+proc on_y_grid { y } {
+  set step 2.16
+  return [expr {ceil($y / $step - 1e-6) * $step}]
+}
 
 proc find_sram { name } {
   set found {}
@@ -50,8 +60,8 @@ foreach slot $row {
   }
   lassign $slot names orientation
 
-  # a stack is filled from the core edge upwards, each macro on a row boundary
-  set y $core_bottom
+  # a stack is filled from the core edge upwards, each macro on the y grid
+  set y [on_y_grid $core_bottom]
   foreach name [lreverse $names] {
     set inst [find_sram $name]
     set master [$inst getMaster]
@@ -59,7 +69,7 @@ foreach slot $row {
     set height [expr {double([$master getHeight]) / $micron}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     puts [format "Macro %-12s %-3s at %8.3f %8.3f" $name $orientation $x $y]
-    set y [expr {$core_bottom + ceil(($y + $height - $core_bottom) / $row_height - 1e-6) * $row_height}]
+    set y [on_y_grid [expr {$y + $height}]]
   }
   set x [expr {$x + $width}]
 }

@@ -212,5 +212,77 @@ foreach port $ports {
   $buffer setPlacementStatus PLACED
 }
 
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate (about 8,000 pins). Both
+# modes hold it by case analysis, so timing repair leaves the net alone, and
+# the tree is built here: the loads are cut by recursive halving along the
+# longer side of their box into groups of at most 32, each driven by a
+# buffer at its centre, and the buffers are grouped again the same way until
+# one group is left for the port buffer.
+proc scan_en_split { items limit } {
+  # items: {x y payload} triples; returns a list of groups
+  if { [llength $items] <= $limit } {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_en_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [scan_en_split [lrange $sorted $half end] $limit]]
+}
+
+set scan_en_root [[$block findInst scan_en_buffer] findITerm Y]
+set scan_en_net [$scan_en_root getNet]
+set items {}
+foreach iterm [$scan_en_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend items [list $x $y $iterm]
+  }
+}
+set tree_masters [list [$db findMaster BUFx4f_ASAP7_75t_L] [$db findMaster BUFx6f_ASAP7_75t_L] [$db findMaster BUFx12f_ASAP7_75t_L]]
+set level 0
+while { [llength $items] > 16 } {
+  set limit [expr {$level == 0 ? 32 : 12}]
+  set master [lindex $tree_masters [expr {min($level, 2)}]]
+  set next {}
+  set index 0
+  foreach group [scan_en_split $items $limit] {
+    set name "scan_en_tree_${level}_${index}"
+    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master $name]
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign $item x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  puts "Scan enable tree: level $level, [llength $next] [$master getName] buffers"
+  set items $next
+  incr level
+}
+foreach item $items {
+  set iterm [lindex $item 2]
+  $iterm disconnect
+  $iterm connect $scan_en_net
+}
+[$block findInst scan_en_buffer] swapMaster [$db findMaster BUFx12f_ASAP7_75t_L]
+puts "Scan enable tree: the port buffer drives [expr {[llength [$scan_en_net getITerms]] - 1}] buffers"
+
 # New cells join the supply nets.
 global_connect

@@ -84,8 +84,10 @@ set expected {
   {u_acc3 R0}
 }
 set channel [expr {round([dict get $settings MACRO_CHANNEL] * $micron)}]
-# Macros snap to the site grid in x and to rows in y.
+# Macros snap to the site grid in x, and in y to a grid of 2.16 um that
+# puts their M4 pins on tracks (flow/macros.tcl).
 set grid_slack [expr {round(0.27 * $micron)}]
+set y_slack [expr {round(2.16 * $micron)}]
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -120,7 +122,7 @@ foreach slot $expected {
     } elseif { [$box xMin] != $left } {
       fail order "$name is not stacked over [lindex $names end]"
     }
-    if { [$box yMin] < $bottom || [$box yMin] - $bottom > $grid_slack } {
+    if { [$box yMin] < $bottom || [$box yMin] - $bottom >= $y_slack } {
       fail order "$name does not sit on [expr {$bottom == [$core yMin] ? {the south core edge} : {the macro below}}]"
     }
     set bottom [$box yMax]
@@ -139,6 +141,65 @@ foreach slot $expected {
 }
 if { $previous_right > [$core xMax] } {
   fail order "the macro row runs past the east core edge"
+}
+
+# pins on tracks
+# The router reaches an SRAM pin only along a track: every M4 pin of a macro
+# must have its centre line on one of the M4 track patterns.
+set m4 [[$floorplan_db getTech] findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+set m4_patterns {}
+if { $m4_grid == "NULL" } {
+  fail tracks "the floorplan has no M4 tracks"
+} else {
+  for {set index 0} {$index < [$m4_grid getNumGridPatternsY]} {incr index} {
+    lappend m4_patterns [$m4_grid getGridPatternY $index]
+  }
+}
+dict for {name inst} $macros {
+  # R0 and MY keep the master's y, MX and R180 mirror it
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  if { $orientation in {R0 MY} } {
+    set mirror 0
+  } elseif { $orientation in {MX R180} } {
+    set mirror 1
+  } else {
+    fail tracks "$name has orientation $orientation, which this check does not read"
+    continue
+  }
+  set off_track 0
+  set pin_count 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if { [$geometry getTechLayer] != $m4 } {
+          continue
+        }
+        incr pin_count
+        set offset [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
+        set centre [expr {$mirror ? [$box yMax] - $offset : [$box yMin] + $offset}]
+        set on_track 0
+        foreach pattern $m4_patterns {
+          lassign $pattern start count step
+          if { $centre >= $start && ($centre - $start) % $step == 0 && ($centre - $start) / $step < $count } {
+            set on_track 1
+          }
+        }
+        if { !$on_track } {
+          incr off_track
+        }
+      }
+    }
+  }
+  if { $pin_count == 0 } {
+    fail tracks "$name has no M4 pins"
+  } elseif { $off_track > 0 } {
+    fail tracks "$name has $off_track of $pin_count M4 pin shapes off the M4 tracks"
+  }
 }
 
 # keep-outs
