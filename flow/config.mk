@@ -78,9 +78,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 # ASAP7 has no antenna rules. The check after antenna repair ran for over
 # 13 minutes on the scan_en net (7,940 pins) and was stopped.
 export SKIP_ANTENNA_REPAIR = 1
-# The tree stage met setup and hold. Repair at global route is left to the
-# routed design, because it took 6 minutes here.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup read 38 ps worse at global route than after the tree (run
+# grt-first), so timing is repaired again on the global route's parasitics.
 
 # DETAILED ROUTE
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_drt.tcl

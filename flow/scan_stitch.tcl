@@ -252,9 +252,9 @@ while { [llength $items] > 16 } {
   set next {}
   set index 0
   foreach group [scan_en_split $items $limit] {
-    set name "scan_en_tree_${level}_${index}"
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $master $name]
+    # a Verilog netlist keeps nets and instances in one name space
+    set net [odb::dbNet_create $block "scan_en_tree_${level}_${index}"]
+    set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_${index}_buffer"]
     set sum_x 0
     set sum_y 0
     foreach item $group {
