@@ -91,13 +91,19 @@ $(STAMP_DIR)/final-$(FINAL_HASH): $(STAMP_DIR)/route-$(ROUTE_HASH)
 
 # ECO
 # A repair round on the routed database, kept in a build folder of its own
-# so that the final results it starts from stay as they are.
+# so that the final results it starts from stay as they are. Its results are
+# the ones that sign-off, the views and the target check read.
 ECO_HOME = build/rtu-eco
+SIGNED = $(ECO_HOME)/results
+ECO_HASH := $(call content_hash,$(FINAL_HASH),flow/eco.tcl flow/mend_hold.tcl)
 ORFS_ECO = $(ORFS) WORK_HOME=$(ECO_HOME) RESULTS_DIR=$(ECO_HOME)/results LOG_DIR=$(ECO_HOME)/logs \
 	REPORTS_DIR=$(ECO_HOME)/reports OBJECTS_DIR=$(ECO_HOME)/objects
 
 .PHONY: eco
-eco: final
+eco: $(STAMP_DIR)/eco-$(ECO_HASH)
+
+$(STAMP_DIR)/eco-$(ECO_HASH): $(STAMP_DIR)/final-$(FINAL_HASH)
+	rm -f $(STAMP_DIR)/eco-*
 	rm -rf $(ECO_HOME)
 	mkdir -p $(ECO_HOME)/results
 	cp $(RESULTS)/6_final.sdc $(ECO_HOME)/results/5_route.sdc
@@ -105,19 +111,20 @@ eco: final
 	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_FLOW)" ECO_SOURCE=$(abspath $(RESULTS))/6_final.odb \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
 	$(ORFS_ECO) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-6_final.sdc do-6_report do-gds
+	touch $@
 
 # HAND-OFF VIEWS
 VIEWS_DIR = build/views
 
-views: final
+views: eco
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/rtu.gds
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/rtu.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/rtu.spef
+	cp $(SIGNED)/6_final.gds $(VIEWS_DIR)/rtu.gds
+	cp $(SIGNED)/6_final.v $(VIEWS_DIR)/rtu.v
+	cp $(SIGNED)/6_final.spef $(VIEWS_DIR)/rtu.spef
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
 	for view in lef ss ff; do \
-		$(ORFS) VIEW=$$view VIEWS_DIR=$(abspath $(VIEWS_DIR)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$view run || exit 1; \
+		$(ORFS_ECO) VIEW=$$view VIEWS_DIR=$(abspath $(VIEWS_DIR)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$view run || exit 1; \
 	done
 	ls -l $(VIEWS_DIR)
 

@@ -57,6 +57,8 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+source [file join [file dirname [info script]] mend_hold.tcl]
+mend_hold 6 5 40
 
 # Only new and resized cells may move.
 set locked {}

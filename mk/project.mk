@@ -11,7 +11,7 @@ function:
 
 # The whole flow to GDS, then sign-off and the project's own checks. Each
 # step runs even when an earlier one fails, and the target fails at the end.
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
@@ -19,7 +19,7 @@ signoff: final
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
 
-signoff-record: final
+signoff-record: eco
 	signoff run $(SIGNOFF_CONFIG) --record
 
 # LAYOUT PICTURE
@@ -37,12 +37,12 @@ SRAM_LIBS = $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
 corner_libs = $(sort $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(SRAM_LIBS)
 SIGNOFF_REPORT ?= build/signoff/rtu/report.json
 
-targets: final
+targets: eco
 	status=0; \
 	for corner in slow:SS fast:FF; do \
 	  name=$${corner%%:*}; \
 	  if [ $$name = slow ]; then libs="$(call corner_libs,SS)"; else libs="$(call corner_libs,FF)"; fi; \
-	  FINAL_DB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc \
+	  FINAL_DB=$(SIGNED)/6_final.odb FINAL_SPEF=$(SIGNED)/6_final.spef SDC=constraints/func.sdc \
 	  CORNER=$$name LIB_FILES="$$libs" SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
 	  openroad -exit -no_splash -threads 4 scripts/targets.tcl || status=1; \
 	done; \
@@ -50,8 +50,8 @@ targets: final
 	exit $$status
 
 # A report with a drop of 1.9% and a shard figure of 6,100 cycles must fail
-targets-selftest: final
-	FINAL_DB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc \
+targets-selftest: eco
+	FINAL_DB=$(SIGNED)/6_final.odb FINAL_SPEF=$(SIGNED)/6_final.spef SDC=constraints/func.sdc \
 	CORNER=slow LIB_FILES="$(call corner_libs,SS)" SIGNOFF_REPORT=tests/cases/targets_bad_report.json \
 	openroad -exit -no_splash -threads 4 scripts/targets.tcl > $(WORK_HOME)/targets_selftest.log; \
 	status=$$?; cat $(WORK_HOME)/targets_selftest.log; \

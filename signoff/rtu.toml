@@ -1,10 +1,17 @@
 include = "signoff/rtu.limits.toml"
 design = "design.json"
 
+# The ECO stage (make eco) repairs the routed design in a folder of its own;
+# its results are the signed-off ones, and [frozen] compares them with the
+# routed design that it starts from.
 [files]
 synth = "build/rtu/results/1_2_yosys.v"
-odb = "build/rtu/results/6_final.odb"
-gds = "build/rtu/results/6_final.gds"
+odb = "build/rtu-eco/results/6_final.odb"
+gds = "build/rtu-eco/results/6_final.gds"
+
+[frozen]
+start = "build/rtu/results/6_final.odb"
+keep = ["logic", "pins", "outline", "clock_tree"]
 
 [[macro]]
 name = "fakeram_256x128"
