@@ -79,9 +79,13 @@ $(STAMP_DIR)/grt-$(GRT_HASH): $(STAMP_DIR)/cts-$(CTS_HASH)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-5_1_grt
 	touch $@
 
+# Detailed routing is most of the run and gets the machine's cores; its
+# result repeats only at the same count, so the count is fixed here.
+ROUTE_CORES ?= 14
+
 $(STAMP_DIR)/route-$(ROUTE_HASH): $(STAMP_DIR)/grt-$(GRT_HASH)
 	rm -f $(STAMP_DIR)/route-* $(STAMP_DIR)/final-*
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_FLOW)" NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMP_DIR)/final-$(FINAL_HASH): $(STAMP_DIR)/route-$(ROUTE_HASH)
@@ -96,7 +100,7 @@ $(STAMP_DIR)/final-$(FINAL_HASH): $(STAMP_DIR)/route-$(ROUTE_HASH)
 ECO_HOME = build/rtu-eco
 SIGNED = $(ECO_HOME)/results
 ECO_HASH := $(call content_hash,$(FINAL_HASH),flow/eco.tcl flow/mend_hold.tcl)
-ORFS_ECO = $(ORFS) WORK_HOME=$(ECO_HOME) RESULTS_DIR=$(ECO_HOME)/results LOG_DIR=$(ECO_HOME)/logs \
+ORFS_ECO = $(ORFS) NUM_CORES=$(ROUTE_CORES) WORK_HOME=$(ECO_HOME) RESULTS_DIR=$(ECO_HOME)/results LOG_DIR=$(ECO_HOME)/logs \
 	REPORTS_DIR=$(ECO_HOME)/reports OBJECTS_DIR=$(ECO_HOME)/objects
 
 .PHONY: eco
