@@ -186,7 +186,7 @@ different banks the two accesses never meet on one bank.
 Clocks, resets and modes
 ------------------------
 
-``clk``             and ``lite_clk`` come from one source outside the block. ``lite_clk`` is
+``clk`` and ``lite_clk`` come from one source outside the block. ``lite_clk`` is
 divided by two there, and its rising edges coincide with every other rising
 edge of ``clk`` at the block's pins. Both are ports, and the constraints time
 paths between them as related clocks, with no clock groups. The two trees are
@@ -198,7 +198,7 @@ every path between the two clocks.
 
 The CSR port works on ``lite_clk``. The core reads the CSR configuration
 registers directly on ``clk``. Counters and sticky status bits live in the
-``clk``             domain and are read by the CSR port as related-clock data, because a
+``clk`` domain and are read by the CSR port as related-clock data, because a
 one-cycle event on ``clk`` can fall between two ``lite_clk`` edges. CSR commands
 (ENABLE, CLEAR) reach the core as a ``lite_clk`` toggle, which the core compares
 with its own copy on ``clk``, so each acts exactly once. During either
@@ -218,8 +218,11 @@ started with the sizes that it sampled.
 The two modes are ``func`` and ``shift``. In ``shift``, both clocks run at 200 MHz
 from the tester, in phase, ``scan_en`` is high, and every clock gate is open
 through its test enable. There are 16 chains, and no chain mixes ``clk`` and
-``lite_clk``        flops. Resets are synchronous, so every flop is a scan flop with no
-reset bypass.
+``lite_clk`` flops. Resets are synchronous, so every flop is a scan flop with no
+reset bypass. Both modes hold ``scan_en`` by case analysis, so timing repair
+does not buffer it: the stitching hook (``flow/scan_stitch.tcl``) drives its
+7,940 scan-flop and clock-gate pins through a buffer tree of 256, 32 and 4
+buffers, built by halving the loads' box along its longer side.
 
 Port timing
 -----------
@@ -228,7 +231,7 @@ Every output comes straight from a flop. Every stream and CSR input reaches its
 first flop through at most the select of a two-entry skid buffer. There are two
 stated exceptions. ``edge_tready`` falls in the cycle after a shard's last beat,
 so ``edge_tvalid``, ``edge_tlast`` and a registered count compare feed the
-``edge_tready``     flop directly. ``load_tready`` does the same with the load
+``edge_tready`` flop directly. ``load_tready`` does the same with the load
 signals and the last-edge condition. Both paths have 889 - 360 - 27 = 502 ps.
 
 The ready inputs (``acc_tready``, ``csr_bready``, ``csr_rready``) must act in the

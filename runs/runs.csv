@@ -12,3 +12,6 @@ route-drt0255,2026-12-21,4cb280d-dirty,detailed route,,,,0,,,stopped in the firs
 ci-clone2,2026-12-21,2a5de0b,global place,,,,,,,make ci from a clean clone with the routing stages committed: 9 passed 0 failed
 route-second,2026-12-21,2a5de0b,detailed route,,,,0,8442,,half-pitch M4 tracks for the SRAM pins; 8442 violations at 70% of the first iteration; still running at the stop
 route-m4-tracks,2026-12-21,4cb280d-dirty,detailed route,,,,0,19934,,second M4 track set; first iteration passed the SRAM pins; 19934 violations after it (62 min); later iterations not finished at the time of this line
+first-pass-place,2026-12-21,7ff7a30,global place,9.5,0.0,,,,,SRAMs on the 2.16 um y grid; scan_en buffer tree; check_place and the floorplan check passed
+first-pass-cts,2026-12-21,7ff7a30,cts,-0.7,-1.0,-32.9,,,,2945 hold buffers; hold WNS -25.6 ps slow and -32.9 ps fast left by RSZ-0064 (scan inputs behind the stall flop)
+first-pass-grt,2026-12-21,7ff7a30,global route,-1.0,-1.2,14.9,0,,8308.2,repair at global route: 41 buffers and 243 resized for setup; 429 hold buffers; 64778 cells; SLVT 1.0%
