@@ -55,10 +55,15 @@ foreach net [$block getNets] {
 # Pin swaps, cloning and buffer removal are left out, because they move pins
 # between nets whose cells stay where they are.
 global_route -start_incremental
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+# The hold margin is smaller than the flow's 15 ps: with 15 ps, repair put
+# about 650 buffers at the SRAM data pins, and the incremental global route
+# then failed with congestion (GRT-0116). The routed design read hold WNS
+# -6.9 ps with a TNS of -19.5 ps at the fast corner.
+set eco_hold_margin 5
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $eco_hold_margin \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 source [file join [file dirname [info script]] mend_hold.tcl]
-mend_hold 6 5 40
+mend_hold 6 $eco_hold_margin 40
 
 # Only new and resized cells may move.
 set locked {}

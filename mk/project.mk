@@ -11,16 +11,19 @@ function:
 
 # The whole flow to GDS, then sign-off and the project's own checks. Each
 # step runs even when an earlier one fails, and the target fails at the end.
+SIGNOFF_CORES ?= 14
+SIGNOFF_ARGS ?=
+
 signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
 
 signoff-record: eco
-	signoff run $(SIGNOFF_CONFIG) --record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record
 
 # LAYOUT PICTURE
 # runs/layout.png is a copy of this picture from the run that the README names.

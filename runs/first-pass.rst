@@ -49,3 +49,40 @@ No overflow on M2 to M7 (usage M2 29.5%, M3 32.5%, M4 11.5%, M5 13.1%, M6
 buffers and resized 243 cells for setup, and 429 hold buffers, which cleared
 the hold misses that the tree stage had left. 64,778 cells, 8,308.2 um2
 without the SRAMs, 631 SLVT cells (1.0%).
+
+Detailed route
+--------------
+
+``make route`` with 14 threads (``ROUTE_CORES``), from the global route
+above. Every SRAM pin was reached. Violations after each iteration::
+
+   18,087  2,330  1,790  52  15  13  13  0
+
+The stage took 9,417 s with a peak of 26 GB. After fill, the final report
+(``6_report.log``, extracted parasitics read for each corner on its own):
+
+=============================== ========================================
+figure                          routed
+=============================== ========================================
+clk insertion, slow             310 / 352 / 407 ps
+clk insertion, fast             190 / 216 / 270 ps
+lite_clk insertion, slow        385 / 390 / 396 ps
+lite_clk insertion, fast        214 / 218 / 224 ps
+setup WNS / TNS, slow           -12.8 / -12.8 ps, one endpoint:
+                                ``u_acc_drain/port[2].u_high_gate/u_icg/ENA``
+hold WNS / TNS, slow            -3.4 / -11.2 ps
+hold WNS / TNS, fast            -6.9 / -19.5 ps
+=============================== ========================================
+
+Clock insertion fell by about 45 ps at the slow corner from the global
+route's estimate, and ``lite_clk`` now stands 38 ps after the mean of
+``clk`` at the slow corner and 2 ps at the fast corner.
+
+ECO
+---
+
+The first ECO round (``make eco``) repaired the one setup endpoint (+1.1 ps
+after one resize) and, with the flow's hold margin of 15 ps, inserted about
+650 hold buffers, most at the SRAM data pins; its incremental global route
+then stopped with congestion (GRT-0116) and no database was written. The
+ECO's hold margin is now 5 ps.

@@ -45,6 +45,12 @@ fakeram timing and are estimates.
 
 ## Status
 
+RTL freeze: the RTL of commit a82525f (2026-12-21) is frozen, and the outline
+derived from it is fixed in `flow/config.mk` (core 165.348 x 181.440 um, die
+167.508 x 183.600 um). A change to `rtl/` now needs a reason from a report, a
+review finding or a failing test, named in its commit message
+(`doc/plan.rst`, Floorplan).
+
 What is closed:
 
 * Specification (`doc/interface.rst`, `doc/plan.rst`), review table
@@ -52,26 +58,22 @@ What is closed:
 * Full RTL and the reference model. The testbench's twelve runs pass, with
   100% line and about 99% branch coverage, and sign-off's mutant draw is
   caught at the bar (survivors in `doc/plan.rst`).
-* Constraints for both modes, the flow through global placement in CI, and
-  the stages to GDS with balanced clock trees.
+* Constraints for both modes and the flow to GDS: scan swap and stitching
+  with a scan enable buffer tree, SRAMs on a y grid that puts their pins on
+  M4 tracks, balanced clock trees, repair at the tree and at global route,
+  detailed route, and an ECO stage that repairs the routed design and puts
+  a buffer in front of each input that `repair_timing` leaves with a hold
+  miss.
 * The project's own checks, each seen to fail on a bad input: the floorplan
-  check, the four-state reset check, the scan shift simulation and the target
-  check (`scripts/targets.tcl`, not yet run on a routed design).
+  check (now also SRAM pins against the M4 tracks), the four-state reset
+  check, the scan shift simulation and the target check.
 
 What is open:
 
-* The first whole `make signoff` run, and with it every layout, timing and
-  deck check. The routed design is not finished. The first detailed route
-  stopped with DRT-0255 at SRAM pins that lie between the M4 tracks, and the
-  second, with a half-pitch set of M4 tracks, still had 8,442 violations
-  midway through its first iteration (`runs/route-first.rst`,
-  `runs/runs.csv`). Placing the SRAMs so that their pins fall on the M4
-  tracks is the next step.
-* The scan enable is one buffer driving 7,940 scan flops after stitching,
-  which the electrical checks will count.
+* The first whole `make signoff` run on the ECO's results, and with it
+  every layout, timing and deck check.
 * The shard-figure goal stays in `signoff/pending`: the locked 4,000 cycles are
   stated for four columns.
-* RTL freeze is not declared yet.
 
 The design is not signed off.
 
