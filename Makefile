@@ -95,10 +95,11 @@ $(STAMP_DIR)/final-$(FINAL_HASH): $(STAMP_DIR)/route-$(ROUTE_HASH)
 
 # ECO
 # A repair round on the routed database, kept in a build folder of its own
-# so that the final results it starts from stay as they are. Its results are
-# the ones that sign-off, the views and the target check read.
+# so that the final results it starts from stay as they are. Its detailed
+# route does not work yet (README, Status), so sign-off, the views and the
+# target check read the final stage's results.
 ECO_HOME = build/rtu-eco
-SIGNED = $(ECO_HOME)/results
+SIGNED = $(RESULTS)
 ECO_HASH := $(call content_hash,$(FINAL_HASH),flow/eco.tcl flow/mend_hold.tcl)
 ORFS_ECO = $(ORFS) NUM_CORES=$(ROUTE_CORES) WORK_HOME=$(ECO_HOME) RESULTS_DIR=$(ECO_HOME)/results LOG_DIR=$(ECO_HOME)/logs \
 	REPORTS_DIR=$(ECO_HOME)/reports OBJECTS_DIR=$(ECO_HOME)/objects
@@ -120,7 +121,7 @@ $(STAMP_DIR)/eco-$(ECO_HASH): $(STAMP_DIR)/final-$(FINAL_HASH)
 # HAND-OFF VIEWS
 VIEWS_DIR = build/views
 
-views: eco
+views: final
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	cp $(SIGNED)/6_final.gds $(VIEWS_DIR)/rtu.gds
@@ -128,7 +129,7 @@ views: eco
 	cp $(SIGNED)/6_final.spef $(VIEWS_DIR)/rtu.spef
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
 	for view in lef ss ff; do \
-		$(ORFS_ECO) VIEW=$$view VIEWS_DIR=$(abspath $(VIEWS_DIR)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$view run || exit 1; \
+		$(ORFS) VIEW=$$view VIEWS_DIR=$(abspath $(VIEWS_DIR)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$view run || exit 1; \
 	done
 	ls -l $(VIEWS_DIR)
 

@@ -14,7 +14,7 @@ function:
 SIGNOFF_CORES ?= 14
 SIGNOFF_ARGS ?=
 
-signoff: eco
+signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
@@ -22,7 +22,7 @@ signoff: eco
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
 
-signoff-record: eco
+signoff-record: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record
 
 # LAYOUT PICTURE
@@ -40,7 +40,7 @@ SRAM_LIBS = $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
 corner_libs = $(sort $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(SRAM_LIBS)
 SIGNOFF_REPORT ?= build/signoff/rtu/report.json
 
-targets: eco
+targets: final
 	status=0; \
 	for corner in slow:SS fast:FF; do \
 	  name=$${corner%%:*}; \
@@ -53,7 +53,7 @@ targets: eco
 	exit $$status
 
 # A report with a drop of 1.9% and a shard figure of 6,100 cycles must fail
-targets-selftest: eco
+targets-selftest: final
 	FINAL_DB=$(SIGNED)/6_final.odb FINAL_SPEF=$(SIGNED)/6_final.spef SDC=constraints/func.sdc \
 	CORNER=slow LIB_FILES="$(call corner_libs,SS)" SIGNOFF_REPORT=tests/cases/targets_bad_report.json \
 	openroad -exit -no_splash -threads 4 scripts/targets.tcl > $(WORK_HOME)/targets_selftest.log; \

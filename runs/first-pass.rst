@@ -86,3 +86,12 @@ after one resize) and, with the flow's hold margin of 15 ps, inserted about
 650 hold buffers, most at the SRAM data pins; its incremental global route
 then stopped with congestion (GRT-0116) and no database was written. The
 ECO's hold margin is now 5 ps.
+
+The second round, at 5 ps, repaired the setup endpoint and 28 hold
+endpoints with 43 buffers, and its incremental global route passed with 91
+nets to route again. Its detailed route then found 679,651 violations
+halfway through the first iteration and was stopped. The route's region
+query held 71,038 M2 shapes against the routed design's several hundred
+thousand, so the router seems not to have taken in the existing wires of the
+untouched nets; the cause was not traced further. Sign-off therefore reads
+the routed design of the final stage, with its setup and hold misses.

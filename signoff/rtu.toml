@@ -1,17 +1,12 @@
 include = "signoff/rtu.limits.toml"
 design = "design.json"
 
-# The ECO stage (make eco) repairs the routed design in a folder of its own;
-# its results are the signed-off ones, and [frozen] compares them with the
-# routed design that it starts from.
+# Sign-off reads the routed design of the final stage. The ECO stage (make
+# eco) does not produce a routed database yet (README, Status).
 [files]
 synth = "build/rtu/results/1_2_yosys.v"
-odb = "build/rtu-eco/results/6_final.odb"
-gds = "build/rtu-eco/results/6_final.gds"
-
-[frozen]
-start = "build/rtu/results/6_final.odb"
-keep = ["logic", "pins", "outline", "clock_tree"]
+odb = "build/rtu/results/6_final.odb"
+gds = "build/rtu/results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
