@@ -95,3 +95,47 @@ query held 71,038 M2 shapes against the routed design's several hundred
 thousand, so the router seems not to have taken in the existing wires of the
 untouched nets; the cause was not traced further. Sign-off therefore reads
 the routed design of the final stage, with its setup and hold misses.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_CORES=10 SIGNOFF_ARGS=--record`` at commit 5c28431,
+on the final stage's results, took about 19 minutes for
+``signoff run``. Verdict: SIGNOFF FAIL; 22 checks passed (among them lock,
+design, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
+placement, grid, routing, power, drc, lvs, sdc, constrained, exceptions),
+and these failed::
+
+   FAIL  structure    2 constant outputs (csr_bresp[0], csr_rresp[0]) and
+                      40 unread inputs (csr addresses 1:0, csr_wdata 31:10,
+                      csr_wstrb 3:2, edge_tdata 31:20), not listed
+   FAIL  slack        setup/func/SS -12.8 ps, 1 endpoint; hold/func/SS -3.4 ps,
+                      7; hold/func/TT -3.4 ps, 1; hold/func/FF -6.9 ps, 10;
+                      hold/shift/FF -6.9 ps, 5
+   FAIL  clocks       port_skew/func/*/clk 45.6 ps at SS against 44.45 ps
+                      (u_edge_ingest/tlast_missing); slew at TT 122 ps against
+                      60 ps (u_csr/sticky[3])
+   FAIL  electrical   slew: 9 pins at SS, 1 at TT, 11 at FF, worst 359 ps
+                      against 320 ps (u_acc_pipeline/place7644/A)
+   FAIL  ir           drop/VSS 9.89% (69.2 mV at u_sorted1/u_ram),
+                      drop/VDD 5.83% (40.8 mV at (56.6, 63.5) um)
+   OPEN  goals        bench_shard_cycles 5,662 against the locked 4,000
+
+Figures (``runs/signoff.csv`` and the report): power 86.8 mW at TT over the
+workload run (62.1 mW in the SRAMs, 7.5 mW clock, 1.4 mW leakage); wire
+length 341,529 um; 606,876 vias; DRC 0 violations (30,843 stock markers);
+line and branch coverage 100%; mutants 90% and 95% (control).
+
+The structure failures are the specification's own: only OKAY and SLVERR
+are answered, address bits 1:0 are ignored, no CSR field lies above bit 9
+and edge records use bits 19:0 (doc/interface.rst). They are listed under
+``[[allow]]`` in ``signoff/rtu.toml``, and ``signoff run --only structure``
+on the same design then passed (7 of 7 items).
+
+The project's own checks in the same ``make signoff``: the four-state reset
+check passed (XCHECK PASS), the scan shift simulation passed on all 16
+chains (SCAN PASS), and the target check failed on two items: the clock
+balance at SS (40.4 ps between the mean insertions against 30 ps; its own
+count includes the SRAM clock pins) and the IR drop (9.89% against the
+block's 1.5%). The SLVT share (1.0%), the shard figure (5,662 against
+6,048) and the floorplan check passed.

@@ -15,3 +15,7 @@ route-m4-tracks,2026-12-21,4cb280d-dirty,detailed route,,,,0,19934,,second M4 tr
 first-pass-place,2026-12-21,7ff7a30,global place,9.5,0.0,,,,,SRAMs on the 2.16 um y grid; scan_en buffer tree; check_place and the floorplan check passed
 first-pass-cts,2026-12-21,7ff7a30,cts,-0.7,-1.0,-32.9,,,,2945 hold buffers; hold WNS -25.6 ps slow and -32.9 ps fast left by RSZ-0064 (scan inputs behind the stall flop)
 first-pass-grt,2026-12-21,7ff7a30,global route,-1.0,-1.2,14.9,0,,8308.2,repair at global route: 41 buffers and 243 resized for setup; 429 hold buffers; 64778 cells; SLVT 1.0%
+first-pass-route,2026-12-21,7ff7a30,detailed route,-12.8,-12.8,-6.9,0,0,8308.2,14 threads; violations 18087 2330 1790 52 15 13 13 0; 9417 s; final report with extracted parasitics
+first-pass-eco1,2026-12-21,ba660a8,eco,,,,,,,hold margin 15 ps: about 650 hold buffers at SRAM data pins; incremental global route stopped with congestion (GRT-0116)
+first-pass-eco2,2026-12-21,c88ccb4,eco,1.1,0.0,5.3,,,,hold margin 5 ps: 28 endpoints and 43 buffers; detailed route at 679651 violations halfway through iteration 0; stopped; no database
+first-pass,2026-12-21,5c28431,signoff,-12.8,-12.8,-6.9,0,0,8308.2,make signoff: SIGNOFF FAIL (structure slack clocks electrical ir); IR 9.89% VSS 5.83% VDD; power 86.8 mW; 22 checks pass incl. drc lvs equiv rtl gatesim

@@ -24,6 +24,28 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# STRUCTURE
+# Each entry follows doc/interface.rst (Ports; CSR map).
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the CSR port answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "CSR addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[2]", "csr_wstrb[3]"]
+reason = "no CSR field lies above bit 9, fields not listed ignore writes, so bytes 2 and 3 and bits 31:10 of the write data are never used"
+
+[[allow]]
+what = "unread_input"
+names = ["edge_tdata[20]", "edge_tdata[21]", "edge_tdata[22]", "edge_tdata[23]", "edge_tdata[24]", "edge_tdata[25]", "edge_tdata[26]", "edge_tdata[27]", "edge_tdata[28]", "edge_tdata[29]", "edge_tdata[30]", "edge_tdata[31]"]
+reason = "an edge record uses bits 19:0 (destination, source, type), and bits 31:20 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -9,36 +9,39 @@ drains on a 128-bit AXI4-Stream. This repository takes it from RTL to an ASAP7
 hard macro at 1.125 GHz (889 ps), with ten SRAM macros placed flat, for 32
 copies on the die.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed design of run `ci-clone` (commit d437873, `make
-picture`), one colour per unit: the SRAM row along the south edge with the
-weight loader and sequencer (greens), the feature skew (orange), the
-accumulator pipeline (blue) and the drain (cyan) in its channels, and above
-it the MAC array (red), the ingest and sorter (purples) and the CSR block
-(pink).
+The picture is the routed design of run `first-pass` (`make picture
+PICTURE_DB=build/rtu/results/6_final.odb`), its cells in one colour per unit:
+the SRAM row along the south edge with the weight loader and sequencer
+(greens), the feature skew (orange), the accumulator pipeline (blue) and the
+drain (cyan) in its channels, and above it the MAC array (red), the ingest and
+sorter (purples) and the CSR block (pink). Wires are not drawn.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column (records in
-`runs/`, table in `runs/runs.csv`). Slack before routing uses estimated
-parasitics. The design has not yet been through a whole sign-off run, so no
-figure here is a sign-off figure.
+`runs/`, table in `runs/runs.csv`). Run `first-pass` is the first whole `make
+signoff` (`runs/first-pass.rst`); its sign-off figures are in
+`runs/signoff.csv`, which `signoff run --record` wrote. Its verdict was
+SIGNOFF FAIL, with every miss listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, WNS >= 0 | -38.0 ps WNS, -2,211 ps TNS at global route; -0.2 ps after the tree | route-first, cts-balanced-tree |
-| Hold at FF | WNS >= 0 | -1.6 ps at global route; +11.3 ps after the tree | route-first, cts-balanced-tree |
-| clk and lite_clk balance | trees balanced against each other | mean insertion 457 and 464 ps at SS, 257 and 256 ps at FF | cts-balanced-tree |
-| Shard figure, 512 edges, 16 types | 4,000 cycles at four columns (locked), 6,048 at two | 5,662 cycles at two columns | bench `workload` |
+| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, WNS >= 0 | -12.8 ps at one endpoint (sign-off, routed) | first-pass |
+| Hold, all corners | WNS >= 0 | -6.9 ps at FF (10 endpoints in func), -3.4 ps at SS (7) and TT (1) | first-pass |
+| clk and lite_clk balance | within 30 ps (mean insertion) | 38 ps at SS (352 and 390 ps), 2 ps at FF (216 and 218 ps); the target check reads 40.4 ps at SS | first-pass |
+| Port registers against the mean clock arrival | 44.45 ps (5% of the period) | 45.6 ps, one of 333 registers | first-pass |
+| Shard figure, 512 edges, 16 types | 4,000 cycles at four columns (locked), 6,048 at two | 5,662 cycles at two columns | first-pass (bench `workload`) |
 | Columns | 4 planned, 2 allowed | 2 | synth-columns |
-| Instances | about 50,000 | 49,512 at synthesis, 63,626 after the tree | synth-columns, cts-balanced-tree |
-| Outline | at most 1.4:1, from 56% utilization | core 165.348 x 181.440 um, die 167.508 x 183.600 um (1.10:1), 56.3% | place-repro |
-| Scan | 16 chains, no clk and lite_clk mixing | 15 chains of 506 or 507 clk flops, 1 of 97 lite_clk flops, shift simulation passes | place-scan-pins, `make scan-sim` |
-| SLVT share | at most 25% | 0.7% after the tree | cts-balanced-tree |
-| Routing | signals M2 to M7, supply on M8 and M9 | global route without overflow; detailed route not finished | route-first |
-| Static IR drop | 3% per rail (1.5% for the block) | not run | |
-| Sign-off | SIGNOFF PASS | not signed off; lock, design, bench, coverage and mutants pass in CI | CI |
+| Instances | about 50,000 | 49,502 at synthesis, 64,778 routed (hold buffers and the scan enable tree) | first-pass |
+| Outline | at most 1.4:1, from 56% utilization | core 165.348 x 181.440 um, die 167.508 x 183.600 um (1.10:1), 56.3% at floorplan | first-pass |
+| Scan | 16 chains, no clk and lite_clk mixing | 15 chains of 506 or 507 clk flops, 1 of 97 lite_clk flops; shift simulation passes | first-pass, `make scan-sim` |
+| SLVT share | at most 25% | 1.0% | first-pass |
+| Routing | signals M2 to M7, supply on M8 and M9 | 0 router violations; DRC and LVS pass | first-pass |
+| Static IR drop | 3% per rail (1.5% for the block) | 9.89% on VSS, 5.83% on VDD | first-pass |
+| Power, sustained workload | | 86.8 mW at TT (62.1 mW of it in the SRAMs) | first-pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: structure (since listed), slack, clocks, electrical and ir fail; 22 checks pass, among them equiv, rtl, gatesim, drc, lvs, routing, power, coverage and mutants | first-pass |
 
 Figures that depend on the SRAM views rest on the platform's typical-only
 fakeram timing and are estimates.
@@ -68,12 +71,28 @@ What is closed:
   check (now also SRAM pins against the M4 tracks), the four-state reset
   check, the scan shift simulation and the target check.
 
-What is open:
+What is open (each with its figure and cause in `signoff/pending`):
 
-* The first whole `make signoff` run on the ECO's results, and with it
-  every layout, timing and deck check.
-* The shard-figure goal stays in `signoff/pending`: the locked 4,000 cycles are
-  stated for four columns.
+* Sign-off of run `first-pass` failed on slack (setup -12.8 ps at one
+  endpoint, hold down to -6.9 ps at up to 10 endpoints a corner), clock port skew (one
+  register 1.2 ps over) and clock slew (one flop behind a clock gate),
+  electrical slew (9 to 11 pins), and static IR drop (9.89% on VSS and 5.83%
+  on VDD against 3%). The structure check failed on the specification's
+  constant response bits and ignored inputs, which are now listed under
+  `[[allow]]` with their reasons; `signoff run --only structure` passed on
+  the same design afterwards.
+* The ECO stage (`make eco`) repairs the routed design (setup +1.1 ps, hold
+  met with 43 buffers), but its detailed route found 679,651 violations in
+  its first iteration and was stopped, so sign-off reads the final stage's
+  results. Until it works, the timing, slew and clock misses above stay.
+* `lite_clk` stands 38 ps after `clk` at SS in the routed design, against
+  a balance target of 30 ps: its delay chain was set on estimated wires
+  before routing (`scripts/targets.tcl` fails on it).
+* The power grid: the SRAM supply pins reach the grid only through the M5
+  straps that cross them, and the core straps were not sized for 87 mW.
+* The shard-figure goal: the locked 4,000 cycles are stated for four
+  columns.
+* The hand-off views (`make views`) were not run on the routed design.
 
 The design is not signed off.
 
@@ -89,7 +108,9 @@ views.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan checks and their self-tests, and the four-state reset check |
 | `make place` | Synthesis, floorplan, scan swap, power grid and placement into `build/rtu` |
-| `make signoff` | The whole flow to GDS, then `signoff run signoff/rtu.toml` and the project's own checks |
+| `make final` | The flow to the routed design and its GDS in `build/rtu/results` (detailed routing uses `ROUTE_CORES`, 14) |
+| `make eco` | A repair round on the routed design in `build/rtu-eco` (its detailed route does not work yet) |
+| `make signoff` | The whole flow to GDS, then `signoff run signoff/rtu.toml` and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make views` | Hand-off views in `build/views` |
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
