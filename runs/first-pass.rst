@@ -90,10 +90,11 @@ ECO's hold margin is now 5 ps.
 The second round, at 5 ps, repaired the setup endpoint and 28 hold
 endpoints with 43 buffers, and its incremental global route passed with 91
 nets to route again. Its detailed route then found 679,651 violations
-halfway through the first iteration and was stopped. The route's region
-query held 71,038 M2 shapes against the routed design's several hundred
-thousand, so the router seems not to have taken in the existing wires of the
-untouched nets; the cause was not traced further. Sign-off therefore reads
+halfway through the first iteration and was stopped. The routed design it
+started from has wires on 65,217 of its 65,313 signal nets, and the router's
+region query (71,038 M2 shapes) equals that of the first detailed route, so
+it counts fixed shapes only and says nothing about the existing wires. The
+cause was not found. Sign-off therefore reads
 the routed design of the final stage, with its setup and hold misses.
 
 Sign-off
