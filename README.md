@@ -92,7 +92,10 @@ What is open (each with its figure and cause in `signoff/pending`):
   straps that cross them, and the core straps were not sized for 87 mW.
 * The shard-figure goal: the locked 4,000 cycles are stated for four
   columns.
-* The hand-off views (`make views`) were not run on the routed design.
+* The hand-off views (`make views`: LEF, SS and FF Liberty, each corner in a
+  session of its own, GDS, netlist, SPEF and both SDCs) were built from the
+  routed design of run `first-pass`; their figures were not checked against
+  sign-off's.
 
 The design is not signed off.
 
