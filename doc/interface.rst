@@ -214,7 +214,14 @@ Offset   Name          Type  Reset       Contents
 0x1C     DROP_COUNT    RO    0           Edges dropped for an index out of range
 0x20     SHARD_COUNT   RO    0           Drains completed (last beat accepted)
 0x24     BEAT_COUNT    RO    0           Accumulator beats accepted
-0x28     STALL_COUNT   RO    0           Cycles in which the compute pipeline was held
+0x28     STALL_COUNT   RO    0           ``clk`` cycles in which the pipeline stall is high.
+                                         It is high in the cycle after a bank write queue
+                                         could overflow, after the edge queue runs dry in
+                                         mid-pass, or after a drain with words still to read
+                                         holds four beats in its output path, which
+                                         ``acc_tready`` low causes. Drain cycles of that last
+                                         kind count too, although no compute runs during a
+                                         drain
 0x2C     SHARD_CYCLES  RO    0           Shard figure of the last shard computed
 =======  ============  ====  ==========  ==================================================
 

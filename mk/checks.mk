@@ -1,5 +1,5 @@
 # FOUR-STATE RESET CHECK
-.PHONY: xcheck xcheck-selftest scan-sim scan-sim-selftest
+.PHONY: xcheck xcheck-selftest scan-sim scan-sim-selftest stall-check stall-check-selftest
 
 xcheck:
 	scripts/xcheck.sh
@@ -15,3 +15,11 @@ scan-sim: place
 # A copy of the netlist with two scan inputs of one chain swapped must fail
 scan-sim-selftest: place
 	PLACED_DB=$(RESULTS)/3_3_place_gp.odb SCAN_CHAIN_LIST=$(WORK_HOME)/scan_chains.txt scripts/scan_sim.sh --selftest
+
+# STALL SOURCES AND STALL_COUNT
+stall-check:
+	scripts/stall_check.sh
+
+# Copies of rtl/ that skip one stall count or raise queue_empty once in mid-pass must fail
+stall-check-selftest:
+	scripts/stall_check.sh --selftest

@@ -35,6 +35,8 @@ step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
 step xcheck make xcheck
 step xcheck-selftest make xcheck-selftest
+step stall-check make stall-check
+step stall-check-selftest make stall-check-selftest
 step scan make scan-sim
 step scan-selftest make scan-sim-selftest
 
