@@ -119,19 +119,63 @@ $(STAMP_DIR)/eco-$(ECO_HASH): $(STAMP_DIR)/final-$(FINAL_HASH)
 	touch $@
 
 # HAND-OFF VIEWS
+# The views come from the database that sign-off reads. The timing model
+# and the standalone SDCs of each corner are written in an openroad session
+# of their own, with that corner alone loaded.
 VIEWS_DIR = build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_CORES ?= 2
+ORFS_VIEWS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(VIEWS_WORK) \
+	RESULTS_DIR=$(VIEWS_WORK) \
+	LOG_DIR=$(VIEWS_WORK) \
+	REPORTS_DIR=$(VIEWS_WORK) \
+	OBJECTS_DIR=$(VIEWS_WORK) \
+	NUM_CORES=$(VIEWS_CORES) \
+	VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	VIEWS_WORK=$(abspath $(VIEWS_WORK)) \
+	VIEWS_SOURCE=$(abspath $(SIGNED)) \
+	CONSTRAINTS_DIR=$(CURDIR)/constraints \
+	RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+
+.PHONY: views-readback views-readback-selftest
 
 views: final
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
+	mkdir -p $(VIEWS_WORK)
 	cp $(SIGNED)/6_final.gds $(VIEWS_DIR)/rtu.gds
 	cp $(SIGNED)/6_final.v $(VIEWS_DIR)/rtu.v
-	cp $(SIGNED)/6_final.spef $(VIEWS_DIR)/rtu.spef
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
-	for view in lef ss ff; do \
-		$(ORFS) VIEW=$$view VIEWS_DIR=$(abspath $(VIEWS_DIR)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$view run || exit 1; \
-	done
+	cp $(SIGNED)/6_final.spef $(VIEWS_DIR)/rtu_ss.spef
+	$(ORFS_VIEWS) VIEW=lef RUN_LOG_NAME_STEM=lef run
+	$(ORFS_VIEWS) VIEW=spef RUN_LOG_NAME_STEM=spef_ff run
+	$(ORFS_VIEWS) VIEW=timing VIEW_CORNER=ss RUN_LOG_NAME_STEM=timing_ss run
+	$(ORFS_VIEWS) VIEW=timing VIEW_CORNER=ff RUN_LOG_NAME_STEM=timing_ff run
 	ls -l $(VIEWS_DIR)
+
+# The views read back as a macro in an empty top, against the signed
+# database and sign-off's timing of the same ports.
+VIEWS_SIGNOFF ?= build/signoff/rtu
+VIEWS_READBACK = LIB_FILES="$(call corner_libs,$(if $(filter ss,$(1)),SS,FF))" CORNER=$(1) \
+	SIGNED_DIR=$(SIGNED) SIGNOFF_DIR=$(VIEWS_SIGNOFF) FLOW_SETTINGS=flow/config.mk \
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	openroad -exit -no_splash -threads $(VIEWS_CORES) scripts/views_readback.tcl
+
+views-readback:
+	status=0; \
+	VIEWS_DIR=$(VIEWS_DIR) $(call VIEWS_READBACK,ss) > $(VIEWS_WORK)/readback_ss.txt || status=1; \
+	cat $(VIEWS_WORK)/readback_ss.txt; \
+	VIEWS_DIR=$(VIEWS_DIR) $(call VIEWS_READBACK,ff) > $(VIEWS_WORK)/readback_ff.txt || status=1; \
+	cat $(VIEWS_WORK)/readback_ff.txt; \
+	exit $$status
+
+# A LEF that is wider than the die and has a pin on the wrong edge must fail
+views-readback-selftest:
+	VIEWS_DIR=$(VIEWS_DIR) BAD_DIR=$(VIEWS_WORK)/bad tclsh tests/cases/views_bad_lef.tcl
+	VIEWS_DIR=$(VIEWS_WORK)/bad $(call VIEWS_READBACK,ss) > $(VIEWS_WORK)/readback_selftest.txt; \
+	status=$$?; cat $(VIEWS_WORK)/readback_selftest.txt; \
+	test $$status -eq 1 && grep -q "^FAIL size" $(VIEWS_WORK)/readback_selftest.txt && \
+	grep -q "^FAIL pins: acc_tdata\[0\] is on the west edge" $(VIEWS_WORK)/readback_selftest.txt
 
 # CHECKS
 SIGNOFF_CONFIG ?= signoff/rtu.toml

@@ -3,29 +3,137 @@ Cornsilk-RTU integration notes
 
 The ``rtu`` macro is placed 32 times on the die. Each copy works on its own
 graph shard and has no connection to the others. These notes give what the
-chip must provide around each copy.
+chip must provide around each copy and what it can expect at the pins.
+
+Figures marked *first-pass* come from the routed database of run
+``first-pass`` (``runs/first-pass.rst``) and its sign-off report. They will be
+replaced by those of the final run. The block is not signed off yet (see Open
+items).
+
+Outline and placement
+---------------------
+
+The die is 167.508 x 183.600 um (30,754 um2), fixed at RTL freeze. The core
+lies 1.08 um inside the die edge on every side, and no cell or supply strap of
+the block lies outside it.
+
+* Orientation. Only R0 is allowed, and the LEF gives no ``SYMMETRY``. A
+  mirrored copy would put the input streams on the east edge and move the M9
+  straps off the bump grid below.
+* Halo. The block needs none for its own placement. Chip cells may be placed
+  up to the die edge on the south side. On the west, east and north sides the
+  pin tracks on M4 and M5 must be left free for the connections.
+* Abutment. The pin stubs and the vias that reach them come within 0.01 to
+  0.07 um of the west, east and north edges on M2 to M5, and the block's M2 and
+  M3 wiring comes within 0.45 um of the south edge. M6 to M9 stay at least
+  0.67 um inside. A neighbour that abuts an edge must keep its own M2 to M5
+  shapes one minimum spacing clear of that edge, except the wires that meet
+  our pins. The fetch unit is meant to abut the west edge, since the stream
+  budgets assume it.
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views``:
+``make views`` writes the hand-off views under ``build/views`` from the
+database that sign-off reads:
 
-=========================  =================================================
+=========================  =====================================================
 File                       Content
-=========================  =================================================
-``rtu.gds``                Layout
-``rtu.lef``                Abstract, pins on M4 and M5, supplies on M8 and M9
+=========================  =====================================================
+``rtu.gds``                The stream that sign-off's DRC and LVS decks judged
+``rtu.lef``                Abstract: size, signal pins, supply straps, obstructions
 ``rtu_ss.lib``             Timing model at SS, 0.63 V, 100 C
-``rtu_ff.lib``             Timing model at FF
+``rtu_ff.lib``             Timing model at FF, 0.77 V, 0 C
 ``rtu.v``                  Final netlist
-``rtu.spef``               Parasitics of the final layout
-``rtu_func.sdc``           Functional constraints
-``rtu_shift.sdc``          Scan shift constraints
-=========================  =================================================
+``rtu_ss.spef``            Parasitics for SS, the flow's extraction
+``rtu_ff.spef``            Parasitics for FF, extracted again in the views run
+``rtu_func_ss.sdc``        Functional constraints, budgets resolved for SS
+``rtu_func_ff.sdc``        Functional constraints, budgets resolved for FF
+``rtu_shift_ss.sdc``       Scan shift constraints, budgets resolved for SS
+``rtu_shift_ff.sdc``       Scan shift constraints, budgets resolved for FF
+=========================  =====================================================
 
-Each timing model is written in a session of its own with one corner loaded,
-because with several corners loaded the fast view takes the slow
-clock-to-output.
+The LEF obstructs the whole die on M1 to M9 except the pins. Each signal pin
+is cut out with one minimum spacing around it for its connection, and the
+VDD and VSS pins are the M8 and M9 straps themselves.
+
+The platform's extraction rules hold a single model, so there is no minimum
+RC corner. The views run extracts ``rtu_ff.spef`` with that model, and it
+equals ``rtu_ss.spef`` in every value. Sign-off uses the same extraction at
+every corner.
+
+Each timing model is written in an openroad session with its own corner
+alone loaded, because with several corners loaded the fast model takes the
+slow clock-to-output. Its header comment states what it assumes: functional
+mode, ideal edges at the pins, no on-chip variation and no clock uncertainty
+in the arcs. The SRAM views are typical-only, so every arc through an SRAM is
+an estimate.
+
+The constraints of the project count each port budget from a register of the
+block, chosen by sign-off's helper as the one whose clock arrival lies
+nearest the mean of all registers. The standalone SDCs replace that register
+by numbers: the budget plus its late arrival for input setup and output hold,
+and plus its early arrival for input hold and output setup, with the 5%
+derates. They source nothing and need only the netlist and the SPEF. The
+arrivals they use are the functional mode's in both modes, because OpenSTA
+passes no edge through a clock gate whose test enable is held high.
+
+``make views-readback`` loads the LEF and each timing model as a macro in an
+empty top, applies the standalone functional SDC of the same corner and
+compares against the signed database and sign-off's report. It fails on a
+missing view, on a pin that differs in name, direction, place, side or layer
+from the database, the netlist or either model, on a size that differs from
+the outline, and on a standalone SDC whose mean arrival differs from
+sign-off's by more than 0.5 ps. ``make views-readback-selftest`` shows it
+failing on a LEF that is too wide and has a pin on the wrong edge. The
+results are in ``runs/views-readback.rst``.
+
+Pins
+----
+
+==================  =====  =====  =====  ========  ===========  ============
+Group               Edge   Layer  Pins   Clock     Input delay  Output delay
+==================  =====  =====  =====  ========  ===========  ============
+``edge_*``          West   M4     35     clk       360 ps       360 ps
+``load_*``          West   M4     140    clk       360 ps       360 ps
+``acc_*``           East   M4     131    clk       440 ps       440 ps
+``csr_*``           North  M5     98     lite_clk  800 ps       800 ps
+``rst_n``           North  M5     1      clk       444 ps
+``lite_rst_n``      North  M5     1      lite_clk  889 ps
+``scan_in[14:0]``   North  M5     15     clk       444 ps
+``scan_out[14:0]``  North  M5     15     clk                    444 ps
+``scan_in[15]``     North  M5     1      lite_clk  889 ps
+``scan_out[15]``    North  M5     1      lite_clk               889 ps
+``scan_en``         North  M5     1                Static
+``clk``             North  M5     1
+``lite_clk``        North  M5     1
+``VDD``, ``VSS``    All    M8,    2
+                           M9
+==================  =====  =====  =====  ========  ===========  ============
+
+The delays are the time used outside the block in mode ``func``. Each counts
+from the mean clock arrival at the block's registers, not from the clock pin
+(first-pass):
+
+============  ======  ======  ======
+Clock         SS      TT      FF
+============  ======  ======  ======
+``clk``       352 ps  265 ps  216 ps
+``lite_clk``  390 ps  281 ps  218 ps
+============  ======  ======  ======
+
+An input launched by the neighbour's register on the same clock edge must
+therefore reach the pin 360 ps after that register is clocked, if the chip's
+tree clocks it together with our registers. The minimum delay is 0 ps on
+every port. In mode ``shift`` the scan ports have 1,000 ps each way against
+5 ns, and the functional ports keep their budgets.
+
+The block's timing assumes a BUFx2_ASAP7_75t_R driving every input, a load
+of 4 fF on every output and 10 fF on ``acc_tvalid``, ``acc_tdata`` and
+``acc_tlast``. Every output comes straight from a flop. Every input reaches
+its first flop through at most the select of a skid buffer, except
+``edge_tready`` and ``load_tready``, whose flops also take ``edge_tvalid``,
+``edge_tlast`` and the load signals (``doc/plan.rst``, Port timing).
 
 Clocks
 ------
@@ -38,6 +146,21 @@ Clocks
 so a larger skew can break hold on the CSR paths inside the block, where chip
 timing with the Liberty model cannot see it.
 
+Insertion delays from the clock pin (first-pass):
+
+============  ============  ===============  ============  ===============
+Clock         SS, mean      SS, min to max   FF, mean      FF, min to max
+============  ============  ===============  ============  ===============
+``clk``       351.9 ps      293 to 437 ps    215.9 ps      182 to 271 ps
+``lite_clk``  389.7 ps      362 to 387 ps    217.5 ps      204 to 221 ps
+============  ============  ===============  ============  ===============
+
+The means are sign-off's, over the registers. The ranges are the models'
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Inside the block
+``lite_clk`` reaches its registers 38 ps after ``clk`` at SS and 2 ps after at
+FF. The chip must balance each clock pin to
+the same source edge and leave this difference to the block.
+
 In scan shift both clocks run at 200 MHz from the tester, in phase.
 
 Resets
@@ -49,6 +172,7 @@ clears its accumulators for 256 cycles, and STATUS.CLEARING reads 1 until then.
 
 The start-up sequence is:
 
+#. Start both clocks.
 #. Release both resets.
 #. Wait until STATUS.CLEARING reads 0.
 #. Write EDGES, SOURCES and DESTS.
@@ -59,35 +183,95 @@ After a core reset alone the host must flush its side of both streams before
 it writes ENABLE, because the rest of an abandoned shard or packet is not
 resumed.
 
-Pins
+Scan
 ----
 
-=========================  ======  ==========================================
-Group                      Edge    Budget inside the block
-=========================  ======  ==========================================
-``edge_*``, ``load_*``     West    889 - 360 ps, from the fetch unit beside it
-``acc_*``                  East    889 - 440 ps, to the activation unit
-``csr_*``                  North   1778 - 800 ps
-``scan_*``                 North   Scan shift only
-``clk``, ``lite_clk``      North
-``rst_n``, ``lite_rst_n``  North
-=========================  ======  ==========================================
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, on the north
+edge. No chain mixes the two clocks:
 
-The block assumes a BUFx2 driver on every input and a load of 4 fF on every
-output, 10 fF on ``acc_*`` outputs.
+============  ========  ====================
+Chains        Clock     Flops in each
+============  ========  ====================
+0 to 6        clk       506
+7             clk       507
+8 to 13       clk       506
+14            clk       507
+15            lite_clk  97
+============  ========  ====================
+
+The flow writes the order of the flops in each chain to
+``build/rtu/scan_chains.txt``. The scan flop has only an inverting output, so
+the data inverts at every flop. ``make scan-sim`` shifts a pattern through
+every chain of the placed netlist.
+
+In mode ``shift`` the tester holds ``scan_en`` high and runs both clocks at
+200 MHz in phase. Every clock gate is then open through its test enable, and
+the SRAM chip enables are held low, so the SRAMs keep their contents. In mode
+``func`` ``scan_en`` must be low and ``scan_out`` has no meaning.
+
+``scan_en`` is held by case analysis in both modes, so neither the flow nor
+sign-off times it. It drives 7,940 scan-flop and clock-gate pins through a
+buffer tree of 256, 32 and 4 buffers. It must change only while both clocks
+are low and settle before the next rising edge.
 
 Power
 -----
 
 The block's VDD and VSS pins are its straps on M9 and M8. The M9 straps run
 north to south on a 21.6 um pitch, VDD at x = 6.98 + 21.6k um and VSS at
-x = 3.78 + 21.6k um from the die's lower-left corner. The chip feeds each rail
-through bumps centred on every other strap of that rail, VDD at x = 28.58,
-71.78, 114.98 and 158.18 um, VSS at x = 3.78, 46.98, 90.18 and 133.38 um, each
-at y = 30, 75, 120 and 165 um. Sign-off feeds the block at those sixteen points
-a rail.
+x = 3.78 + 21.6k um from the die's lower-left corner. The M8 straps run east to
+west on the same pitch, VSS at y = 3.78 + 21.6k um and VDD at y = 6.98 + 21.6k
+um. The chip feeds each rail through bumps centred on every other M9 strap of
+that rail, VDD at x = 28.58, 71.78, 114.98 and 158.18 um, VSS at x = 3.78,
+46.98, 90.18 and 133.38 um, each at y = 30, 75, 120 and 165 um. Sign-off feeds
+the block at those sixteen points a rail and takes them as ideal supplies, so
+the chip must deliver the nominal supply there.
 
-The static IR-drop limit of 3% of the supply is shared between the chip grid
-and the block. The block is held to 1.5% from those feed points
-(``scripts/targets.tcl``), and the chip grid must bring the supply to the bumps
-within the other 1.5%.
+The static IR-drop limit is the specification's 3% per rail, measured from
+the feed points. ``rtu`` is the only level that the project signs off, and
+sign-off's ``ir`` check judges the drop. Run first-pass read 9.89% (69.2 mV) on
+VSS and 5.83% (40.8 mV) on VDD.
+
+Power at TT over the sustained workload of the testbench (first-pass):
+
+=====================  =========
+Part                   Power
+=====================  =========
+SRAMs                  62.1 mW
+Clock network          7.5 mW
+Leakage                1.4 mW
+Total                  86.8 mW
+=====================  =========
+
+The SRAM figure counts each macro's Liberty power, which charges 2.69 pJ a
+cycle at its clock pin (3.0 mW at 1.125 GHz), plus a fixed power per macro.
+Run first-pass added the specification's 4 mW per 256x128 macro and 1.5 mW
+per 256x32 macro on top of the Liberty power, so it counted the clock-pin
+power twice. Sign-off's limits now add 1.0 mW per 256x128 macro and none per
+256x32 macro. A 256x128 macro then counts 4.0 mW as the specification says,
+and a 256x32 macro 3.0 mW, since its clock pin alone is over the 1.5 mW. The
+next run should read about 24 mW less in the SRAMs and less drop. All SRAM
+power rests on the typical-only fakeram views and is an estimate.
+
+Open items
+----------
+
+* The block is not signed off. Run first-pass failed on setup (-12.8 ps at one
+  endpoint), hold (down to -6.9 ps at FF), port skew (one register 1.2 ps
+  over), clock slew, electrical slew and static IR drop
+  (``signoff/pending``).
+* The views come from the final stage's results, because the ECO stage has
+  no working detailed route yet. They will be written again from the
+  database that sign-off reads when that changes.
+* The timing models carry no on-chip variation and no clock reconvergence
+  credit. Against sign-off, the readback read input checks 12 to 24 ps
+  optimistic and clock-to-output 9 to 75 ps pessimistic (first-pass,
+  ``runs/views-readback.rst``). Chip timing that needs sign-off's figures
+  should read ``rtu.v`` with the SPEF and the standalone SDC of the corner.
+* ``lite_clk`` reaches its registers 38 ps after ``clk`` at SS, against the
+  block's balance target of 30 ps.
+* In OpenSTA, a clock gate whose test enable is held high passes no clock
+  edge, so flat timing of mode ``shift`` leaves the gated registers untimed.
+  Sign-off times them.
+* The FF parasitics equal the SS ones, because the extraction rules have one
+  model.

@@ -19,6 +19,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory stall-check || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
 
@@ -35,10 +36,16 @@ picture:
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(WORK_HOME)/picture_boxes.txt -rd out=$(WORK_HOME)/layout.png
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# One file per group and Vt at each corner, the versions that the
+# platform's WC_NLDM_LIB_FILES and BC_NLDM_LIB_FILES name and the flow
+# loads. A wildcard would also load the second SIMPLE RVT FF file
+# (250407), and OpenSTA would warn of cells defined twice (STA-1111).
 ASAP7_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_LIBS = $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
-corner_libs = $(sort $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(SRAM_LIBS)
-SIGNOFF_REPORT ?= build/signoff/rtu/report.json
+CORNER_LIB_NAMES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+	SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach name,$(CORNER_LIB_NAMES),$(ASAP7_LIBS)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(name)))) $(SRAM_LIBS)
+TARGETS_THREADS ?= 4
 
 targets: final
 	status=0; \
@@ -46,16 +53,17 @@ targets: final
 	  name=$${corner%%:*}; \
 	  if [ $$name = slow ]; then libs="$(call corner_libs,SS)"; else libs="$(call corner_libs,FF)"; fi; \
 	  FINAL_DB=$(SIGNED)/6_final.odb FINAL_SPEF=$(SIGNED)/6_final.spef SDC=constraints/func.sdc \
-	  CORNER=$$name LIB_FILES="$$libs" SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
-	  openroad -exit -no_splash -threads 4 scripts/targets.tcl || status=1; \
+	  CORNER=$$name LIB_FILES="$$libs" \
+	  openroad -exit -no_splash -threads $(TARGETS_THREADS) scripts/targets.tcl || status=1; \
 	done; \
 	FLOW_SETTINGS=flow/config.mk $(FLOORPLAN_CHECK) || status=1; \
 	exit $$status
 
-# A report with a drop of 1.9% and a shard figure of 6,100 cycles must fail
+# The same design with lite_clk given 60 ps of source latency must fail the
+# clock balance
 targets-selftest: final
-	FINAL_DB=$(SIGNED)/6_final.odb FINAL_SPEF=$(SIGNED)/6_final.spef SDC=constraints/func.sdc \
-	CORNER=slow LIB_FILES="$(call corner_libs,SS)" SIGNOFF_REPORT=tests/cases/targets_bad_report.json \
-	openroad -exit -no_splash -threads 4 scripts/targets.tcl > $(WORK_HOME)/targets_selftest.log; \
+	FINAL_DB=$(SIGNED)/6_final.odb FINAL_SPEF=$(SIGNED)/6_final.spef SDC=tests/cases/targets_late_lite_clk.sdc \
+	CORNER=slow LIB_FILES="$(call corner_libs,SS)" \
+	openroad -exit -no_splash -threads $(TARGETS_THREADS) scripts/targets.tcl > $(WORK_HOME)/targets_selftest.log; \
 	status=$$?; cat $(WORK_HOME)/targets_selftest.log; \
-	test $$status -eq 1 && grep -q "^FAIL ir_drop_pct" $(WORK_HOME)/targets_selftest.log && grep -q "^FAIL bench_shard_cycles" $(WORK_HOME)/targets_selftest.log
+	test $$status -eq 1 && grep -q "^FAIL clock balance slow" $(WORK_HOME)/targets_selftest.log

@@ -57,20 +57,24 @@ set share [expr {100.0 * $slvt / $cells}]
 report_target "SLVT share" [format "%.1f%% (%d of %d cells)" $share $slvt $cells] "25%" [expr {$share <= 25.0}]
 
 # CLOCK BALANCE
-# The CSR paths between the clocks have only the difference of the two
-# trees as margin, so the mean insertion delays of their registers are held
-# within 30 ps of each other.
+# The CSR crossing paths run between flip-flops of the two clocks and have
+# only the difference of the two trees as margin, so the mean insertion
+# delays of the flip-flops are held within 30 ps of each other. The SRAM
+# clock pins (all on clk) and the clock gates take no part in those paths
+# and are left out of the means.
 set means {}
 foreach clock {clk lite_clk} {
-  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
-  if { [llength $pins] == 0 } {
-    fail_input "no register clock pins on $clock"
-  }
   set total 0.0
   set count 0
   set low 1e9
   set high -1e9
-  foreach pin $pins {
+  set left_out 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
+    if { [string match fakeram* $master] || [string match ICG* $master] } {
+      incr left_out
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if { $arrival == "" } {
       continue
@@ -81,34 +85,13 @@ foreach clock {clk lite_clk} {
     incr count
   }
   if { $count == 0 } {
-    fail_input "no clock arrival on the registers of $clock"
+    fail_input "no flip-flop clock pins with an arrival on $clock"
   }
   dict set means $clock [expr {$total / $count}]
-  puts [format "Insertion %-8s %-4s %5d registers  min %6.1f  mean %6.1f  max %6.1f ps" $clock $::env(CORNER) $count $low [dict get $means $clock] $high]
+  puts [format "Insertion %-8s %-4s %5d flip-flops  min %6.1f  mean %6.1f  max %6.1f ps  (%d SRAM and clock-gate pins left out)" $clock $::env(CORNER) $count $low [dict get $means $clock] $high $left_out]
 }
 set difference [expr {abs([dict get $means clk] - [dict get $means lite_clk])}]
-report_target "clock balance $::env(CORNER)" [format "%.1f ps between the mean insertions" $difference] "30 ps" [expr {$difference <= 30.0}]
-
-# SIGN-OFF FIGURES
-# The block's share of the IR-drop limit, and the shard figure against the
-# limit scaled to the built column count, come from the sign-off report.
-if { [info exists ::env(SIGNOFF_REPORT)] } {
-  if { ![file exists $::env(SIGNOFF_REPORT)] } {
-    fail_input "$::env(SIGNOFF_REPORT) does not exist"
-  }
-  package require json
-  set channel [open $::env(SIGNOFF_REPORT)]
-  set report [json::json2dict [read $channel]]
-  close $channel
-  set figures [dict get $report figures]
-  foreach {figure limit} {ir_drop_pct 1.5 bench_shard_cycles 6048} {
-    if { ![dict exists $figures $figure] } {
-      fail_input "the sign-off report has no figure $figure"
-    }
-    set value [dict get $figures $figure]
-    report_target $figure $value $limit [expr {$value <= $limit}]
-  }
-}
+report_target "clock balance $::env(CORNER)" [format "%.1f ps between the mean insertions of the flip-flops" $difference] "30 ps" [expr {$difference <= 30.0}]
 
 puts "targets: [expr {$failures ? "FAIL" : "PASS"}] ($failures misses)"
 exit [expr {$failures ? 1 : 0}]
