@@ -224,6 +224,34 @@ does not buffer it: the stitching hook (``flow/scan_stitch.tcl``) drives its
 7,940 scan-flop and clock-gate pins through a buffer tree of 256, 32 and 4
 buffers, built by halving the loads' box along its longer side.
 
+Clock tree
+----------
+
+About 7,300 of the 7,600 ``clk`` flops sit behind the 233 clock gates, in
+groups of 8 to 64. The tree builder gives the gates a tree of their own, the
+325 free-running flops another, and each gate a subtree sized by its flops, so
+a flop is 9 to 13 buffers from the port. In run ``first-pass`` the arrivals
+spread from 345 to 436 ps at SS before repair (310 to 407 ps routed), and the
+hold repair after the tree put in 2,945 buffers.
+
+The target is a spread of at most 50 ps at SS on estimated wires, 25 ps either
+side of the median. That keeps every port flop well inside the 44.45 ps window
+about the mean arrival that the port budgets allow, and leaves a register pair
+at most 50 ps of skew to cover with data delay. The builder's tree is kept
+and its early leaves are brought up: after the tree, each leaf net whose
+registers arrive on average more than 10 ps before the median gets a delay
+buffer (BUFx4, LVT like the tree) in front of its registers, for up to four
+rounds (``flow/clock_balance.tcl``). On the placement of run ``first-pass``
+this took 185 buffers and brought the spread from 345 to 436 ps down to 377
+to 422 ps at SS, and from 211 to 287 ps to 227 to 265 ps at FF. The late leaves
+stay: they hang on long branches of the free-running tree, where a buffer would
+delay the other leaves of the branch as well.
+
+A clock gate or a branch net that drives a register over a long wire gives it a
+slow edge (``u_csr/sticky[3]`` read 122 ps at TT in run ``first-pass``, against
+60 ps). The leaf balancing puts a buffer beside such a register, and the
+gated nets whose registers see more than 60 ps at SS get one too.
+
 Port timing
 -----------
 
@@ -281,10 +309,21 @@ sequencer takes an edge from its queue.
   32 in the array rows, 25 in the skew, 7 in the de-skew, 6 in the accumulator
   and 2 in the loader.
 
-Two stall sources cannot rise in the built design. The sequencer's reads never
-fall behind its queue, so the empty-queue source stays low, and the drain
-keeps its own count of free entries, so the output-backpressure source only
-counts into STALL_COUNT. Both stay in as the plan's protection.
+The empty-queue source cannot rise in the built design. The sequencer reads
+while the queue plus its reads in flight, less the edge leaving, is below
+four, and at most three reads are in flight (see Edge queue above). Once a
+shard's first edge has launched, the queue therefore holds at least one edge
+until the sequencer has read the shard's last edge, and after that last edge
+has entered the array the source is off (see Stall). The output-backpressure
+source rises only during a drain, when ``acc_tready`` is low and the drain
+holds four beats with words still to read. A drain starts when its shard's
+compute ends, and the next compute waits for the drain's last beat
+(``interface.rst``, Accumulator stream), so no compute work is in flight
+then. That stall only holds the drain's reads and counts into STALL_COUNT.
+``make stall-check`` checks both over the twelve bench runs: the empty-queue
+source never rose, and the backpressure source was high for 171 to 2,883
+cycles in six runs, never with compute work in flight. Both sources stay in
+as the plan's protection.
 
 Size
 ----
@@ -394,6 +433,57 @@ against the M4 tracks.
 Power uses M1 and M2 rails, M5 and M6 straps, and the block's supply straps and
 pins on M8 and M9. Signals use M2 to M7. Cells are LVT by default, and SLVT is
 used only where a path needs it, for at most 25% of the cells.
+
+Power grid
+----------
+
+The grid is sized from the current of the sustained workload at TT. Sign-off's
+power analysis of run ``first-pass`` gives 24.7 mW in the standard cells. The
+SRAMs are counted as the specification's static IR-drop target says, 4 mW for
+each 256x128 macro and 1.5 mW for each 256x32 macro, except that a 256x32
+macro's Liberty view already charges 3.0 mW at its clock pin. That is 38 mW
+in the ten SRAMs and about 63 mW in all, 90 mA in each rail at 0.7 V. The
+limit is 3% per rail, 21 mV, counted from the feed points of
+``integration.rst`` (16 a rail, 43.2 um apart in x and 45 um in y), so a feed
+point carries 5.6 mA on average.
+
+The load is not even. The two stacks of 256x32 macros draw 12.6 mW in two
+8.4 x 84 um columns, four times the density of the logic, and the channel
+between them holds the clock trees of the sequencer and sorter. Run
+``first-pass`` dropped 9.9% on VSS and 5.8% on VDD there, with the SRAM supply
+bars reached only by the one thin M5 strap that crossed each small macro, and
+with M8 and M9 at a 21.6 um pitch. We split the 21 mV so:
+
+=====================  ====================================  ==========
+Level                  Straps of one rail                    Share
+=====================  ====================================  ==========
+M9, M8 mesh            M9 2.0 um every 10.8 um (on the feed  9 mV
+                       point positions), M8 1.6 um every
+                       5.4 um
+M7, M6                 M7 0.544 um every 10.8 um, M6         5 mV
+                       0.288 um every 2.7 um
+M5, rails, SRAM bars   M5 0.216 um every 5.4 um over logic,  4 mV
+                       every 2.16 um over each SRAM
+Margin                                                       3 mV
+=====================  ====================================  ==========
+
+The M8 and M9 straps are as wide as the deck allows (2.0 um) or as wide as
+the 1.0 um spacing of wide M8 lets them be at a 5.4 um pitch, since those
+layers carry no signals. A sheet of 1.35 ohm/sq (M8) and 2.2 ohm/sq (M9) per
+rail spreads 15 mA from two feed points over the small-SRAM columns with about
+7 mV of drop. Every SRAM supply bar (M4, 0.768 um apart a rail) is crossed by a
+strap of the macro grid at least four times on a small macro and eight times
+on a large one, and those straps join the core's M6, so no macro hangs on a
+single strap. Each channel between macros keeps the core's M5 straps outside
+the 1.08 um halo, so every channel is fed from M6 on both sides.
+
+The grid takes from the signals 14% of the M5 tracks over the logic and about
+28% over the SRAMs, 28% of the M6 tracks (12 of the 42 tracks in 2.7 um) and
+20% of the M7 tracks. In run ``first-pass`` the global route put 1,818 of its
+555,737 guides on M6 and 400 on M7, so those layers had room to give.
+``runs/power-grid.rst`` gives the drop of this grid and of the earlier ones,
+estimated on the routed design of run ``first-pass`` before this grid was
+routed.
 
 Verification
 ------------

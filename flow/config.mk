@@ -54,6 +54,11 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
+# Every repair of slew and capacitance keeps 20% below the Liberty limits,
+# because the routed wires load the nets more than the estimates (run
+# first-pass: 9 to 11 pins over the slew limit after routing).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
@@ -67,8 +72,19 @@ export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets -bu
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CLOCK_REPORT_TCL = $(FLOW_DIR)/clock_report.tcl
+# Leaves more than this early against the median arrival get a delay
+# buffer (doc/plan.rst, Clock tree).
+export CTS_LEAF_TOLERANCE = 10
+# Margins of the repair after the tree and after global route, from the
+# correlation of run first-pass (runs/rc-correlation.rst): over the 200 worst
+# endpoints, routing moved hold at the fast corner by -13 ps on average
+# (sigma 6 ps) and left the worst setup endpoint 12 ps below its estimate.
+# A hold margin of 20 ps made the repair after the tree insert 7,125 buffers
+# on 9,333 endpoints (run closure-1), because thousands of direct register
+# paths of the pipelines sit between 15 and 20 ps, so it stays at 15 ps and
+# the routed tail is left to the ECO stage.
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 # Signals stay on M2 to M7, and M8 and M9 carry only the supply straps.

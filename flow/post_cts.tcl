@@ -25,10 +25,22 @@ proc clock_port { net } {
   return ""
 }
 
+# LEAF BALANCE
+source [file join [file dirname [info script]] clock_balance.tcl]
+set_propagated_clock [all_clocks]
+report_tree_summary "tree built by the builder"
+balance_leaves clk 4 $::env(CTS_LEAF_TOLERANCE)
+foreach clock {clk lite_clk} {
+  buffer_slow_clock_nets $clock 60
+}
+
 # SRAM CLOCKS
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the
-# nearest leaf of the free-running clk register tree, so that it is clocked
-# with the flops around it and a little after them.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest leaf buffer of the free-running clk tree. Its buffer
+# then stands in for a leaf buffer, so that it is clocked with the flops
+# around it. Fed from the leaf itself, as in run first-pass, it was clocked a
+# buffer later than the flops that launch its address and data, and those
+# inputs missed hold at FF after routing.
 set leaves {}
 set seen {}
 foreach inst [$block getInsts] {
@@ -69,11 +81,18 @@ foreach entry $::sram_clock_pins {
     }
   }
 
+  set feed [$block findNet $nearest]
+  foreach iterm [$feed getITerms] {
+    if { [$iterm isOutputSignal] && [[$iterm getInst] findITerm A] != "NULL" } {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+
   set base [string map {/ _ . _ [ _ ] _} $name]
   set net [odb::dbNet_create $block "${base}_clock"]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $sram_buffer "${base}_clock_buffer"]
-  [$buffer findITerm A] connect [$block findNet $nearest]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
@@ -86,30 +105,39 @@ foreach entry $::sram_clock_pins {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s clocked from %s, %.1f um away" $name $nearest [expr {double($shortest) / $micron}]]
+  puts [format "Clock tree: %s clocked from %s, beside leaf %s %.1f um away" $name [$feed getName] $nearest [expr {double($shortest) / $micron}]]
 }
 
 # LITE_CLK DELAY
 # lite_clk reaches its hundred or so CSR registers through a much shallower
 # tree than clk, and the core reads those registers directly. Buffers are
 # put in series at the lite_clk port to bring its mean insertion to that of
-# clk. A chain buffer slows down more from the fast to the slow corner than
-# the clk tree does, so the count is chosen for the smallest gap at either
-# corner, from the gaps measured before and after a first few buffers.
+# clk. They are the tree's own BUFx12, so that the chain slows from the fast
+# to the slow corner as the tree does, and the count is chosen for the
+# smallest gap at either corner, from the gaps measured before and after a
+# first few buffers.
+#
+# The gaps are taken as they will be once routed. In run first-pass the
+# routed clk tree came out 34.0 ps (slow) and 20.0 ps (fast) faster than its
+# estimate here, and the lite_clk tree 11.2 and 4.8 ps faster, so lite_clk
+# stood 37.8 ps after clk at the slow corner where the estimate gave 15.0.
+set ::routed_gap_shift {slow 22.8 fast 15.2}
+
 proc insertion_gaps { } {
   estimate_parasitics -placement
   set gaps {}
   foreach corner {slow fast} {
-    lappend gaps [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival lite_clk $corner]}]
+    set estimated [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival lite_clk $corner]}]
+    lappend gaps [expr {$estimated - [dict get $::routed_gap_shift $corner]}]
   }
-  puts [format "Clock tree: lite_clk %.1f ps short of clk at the slow corner, %.1f ps at the fast corner" {*}$gaps]
+  puts [format "Clock tree: lite_clk %.1f ps short of clk at the slow corner, %.1f ps at the fast corner, as routed" {*}$gaps]
   return $gaps
 }
 
 proc add_delay_buffers { count } {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set port [$block findBTerm lite_clk]
   lassign [$port getFirstPinLocation] found x y
   for {set index 0} {$index < $count} {incr index} {
@@ -138,7 +166,7 @@ set slow_step [expr {($slow_gap - $slow_after) / $trial}]
 set fast_step [expr {($fast_gap - $fast_after) / $trial}]
 set best $trial
 set best_gap inf
-for {set count 0} {$count <= 40} {incr count} {
+for {set count 0} {$count <= 80} {incr count} {
   set worst [expr {max(abs($slow_gap - $count * $slow_step), abs($fast_gap - $count * $fast_step))}]
   if { $worst < $best_gap } {
     set best $count
@@ -149,6 +177,48 @@ if { $best < $trial } {
   utl::error FLW 13 "lite_clk needs $best delay buffers, fewer than the $trial put in to measure one."
 }
 add_delay_buffers [expr {$best - $trial}]
+
+# The steps are not quite even along the chain, so the count is trimmed one
+# buffer at a time while both gaps have the same sign and the worse of them
+# narrows.
+proc remove_delay_buffer { } {
+  set block [ord::get_db_block]
+  set number $::lite_clk_delay_buffers
+  set buffer [$block findInst "lite_clk_delay_buffer_$number"]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  incr ::lite_clk_delay_buffers -1
+}
+
+lassign [insertion_gaps] slow_gap fast_gap
+for {set trim 0} {$trim < 4} {incr trim} {
+  set worst [expr {max(abs($slow_gap), abs($fast_gap))}]
+  if { $slow_gap < 0 && $fast_gap < 0 } {
+    remove_delay_buffer
+    lassign [insertion_gaps] slow_next fast_next
+    if { max(abs($slow_next), abs($fast_next)) >= $worst } {
+      add_delay_buffers 1
+      break
+    }
+  } elseif { $slow_gap > 0 && $fast_gap > 0 } {
+    add_delay_buffers 1
+    lassign [insertion_gaps] slow_next fast_next
+    if { max(abs($slow_next), abs($fast_next)) >= $worst } {
+      remove_delay_buffer
+      break
+    }
+  } else {
+    break
+  }
+  set slow_gap $slow_next
+  set fast_gap $fast_next
+}
 insertion_gaps
 puts "Clock tree: lite_clk delayed by $::lite_clk_delay_buffers buffers"
 detailed_placement

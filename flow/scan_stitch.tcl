@@ -276,12 +276,47 @@ while { [llength $items] > 16 } {
   set items $next
   incr level
 }
+# The top buffers sit at the centres of their halves of the core, up to
+# 150 um from the port buffer on the north edge. Each gets repeaters on the
+# way from the port buffer, first down and then across, so that no wire of
+# the tree's trunk is longer than the repeater step.
+set port_buffer [$block findInst scan_en_buffer]
+lassign [$port_buffer getLocation] port_x port_y
+set repeater_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set step [expr {40 * $micron}]
+set repeaters 0
 foreach item $items {
-  set iterm [lindex $item 2]
-  $iterm disconnect
-  $iterm connect $scan_en_net
+  lassign $item x y iterm
+  set length [expr {abs($x - $port_x) + abs($y - $port_y)}]
+  set count [expr {int($length / $step)}]
+  set load $iterm
+  for {set index $count} {$index >= 1} {incr index -1} {
+    # the point at index steps along the path from the port buffer
+    set along [expr {$index * $step}]
+    set down [expr {abs($y - $port_y)}]
+    if { $along <= $down } {
+      set point_x $port_x
+      set point_y [expr {$port_y + ($y < $port_y ? -$along : $along)}]
+    } else {
+      set across [expr {$along - $down}]
+      set point_x [expr {$port_x + ($x < $port_x ? -$across : $across)}]
+      set point_y $y
+    }
+    set net [odb::dbNet_create $block "scan_en_trunk_$repeaters"]
+    set buffer [odb::dbInst_create $block $repeater_master "scan_en_trunk_${repeaters}_buffer"]
+    $load disconnect
+    $load connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($point_x)}] [expr {int($point_y)}]
+    $buffer setPlacementStatus PLACED
+    set load [$buffer findITerm A]
+    incr repeaters
+  }
+  $load disconnect
+  $load connect $scan_en_net
 }
-[$block findInst scan_en_buffer] swapMaster [$db findMaster BUFx12f_ASAP7_75t_L]
+puts "Scan enable tree: $repeaters repeaters between the port buffer and [llength $items] top buffers"
+$port_buffer swapMaster [$db findMaster BUFx12f_ASAP7_75t_L]
 puts "Scan enable tree: the port buffer drives [expr {[llength [$scan_en_net getITerms]] - 1}] buffers"
 
 # New cells join the supply nets.
