@@ -1,5 +1,5 @@
 # TEST AND SIGN-OFF
-.PHONY: ci function signoff signoff-record picture targets targets-selftest
+.PHONY: ci function signoff signoff-record picture drop-map targets targets-selftest
 
 # The test command of the repository: function checks, the flow through
 # global placement and every check that runs on the placed design.
@@ -34,6 +34,15 @@ picture:
 	mkdir -p $(WORK_HOME)
 	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt openroad -exit -no_splash -threads 1 scripts/layout_picture.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(WORK_HOME)/picture_boxes.txt -rd out=$(WORK_HOME)/layout.png
+
+# DROP MAP
+# runs/drop-map.png is a copy of this picture from the run that the README
+# names, drawn from sign-off's voltage files of both rails.
+DROP_MAP_IR ?= build/signoff/rtu/ir
+
+drop-map:
+	mkdir -p $(WORK_HOME)
+	klayout -zz -r scripts/drop_map.py -rd ir=$(DROP_MAP_IR) -rd out=$(WORK_HOME)/drop-map.png
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # One file per group and Vt at each corner, the versions that the

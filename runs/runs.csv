@@ -19,3 +19,7 @@ first-pass-route,2026-12-21,7ff7a30,detailed route,-12.8,-12.8,-6.9,0,0,8308.2,1
 first-pass-eco1,2026-12-21,ba660a8,eco,,,,,,,hold margin 15 ps: about 650 hold buffers at SRAM data pins; incremental global route stopped with congestion (GRT-0116)
 first-pass-eco2,2026-12-21,c88ccb4,eco,1.1,0.0,5.3,,,,hold margin 5 ps: 28 endpoints and 43 buffers; detailed route at 679651 violations halfway through iteration 0; stopped; no database
 first-pass,2026-12-21,5c28431,signoff,-12.8,-12.8,-6.9,0,0,8308.2,make signoff: SIGNOFF FAIL (structure slack clocks electrical ir); IR 9.89% VSS 5.83% VDD; power 86.8 mW; 22 checks pass incl. drc lvs equiv rtl gatesim
+closure-1-place,2026-12-21,177c178,global place,-9.4,-18.6,,,,,grid d; scan_en trunk of 13 repeaters; ideal clocks; check_place and the floorplan check passed; signoff --early passed
+closure-1-cts-hold20,2026-12-21,177c178-dirty,cts,10.6,0.0,1.8,,,,hold margin 20 ps: 9333 endpoints and 7125 hold buffers; stage run again at 15 ps
+closure-1-cts,2026-12-21,177c178,cts,10.0,0.0,11.2,,,8107.2,leaf balance 277 delay buffers (SS spread 400-475 to 437-476 ps); lite_clk 12 BUFx12; 7258 hold endpoints and 6100 hold buffers; 61880 cells
+closure-1-grt,2026-12-21,177c178,global route,9.5,0.0,-1.3,0,,8222.6,0 overflow (M6 8.8% and M7 5.0% used); 34 setup buffers; 1128 hold buffers; 63436 cells (12317 hold buffers by name); SLVT 1.0%
