@@ -159,16 +159,17 @@ spread of the hold move, which is the one that the margin must cover.
 
 The repair margins (``flow/config.mk``) are set from the platform case:
 
-- hold 20 ps, the mean move of 13.2 ps and about one sigma more. The few
-  endpoints in the tail beyond it are left to the ECO stage, which repairs on
-  the extracted design;
+- hold 15 ps, as in run first-pass. The mean move of 13.2 ps and one sigma
+  more would ask for 20 ps, but at 20 ps the repair after the tree of run
+  closure-1 inserted 7,125 hold buffers on the 9,333 endpoints under 20 ps
+  (run first-pass had 6,941 endpoints under 15 ps and took 2,945). That stage was stopped and run again at 15 ps, and the routed tail
+  is left to the ECO stage, which repairs on the extracted design;
 - setup 10 ps. The worst routed endpoint lost 11.8 ps against its estimate,
   while the mean move of the 200 worst endpoints was a gain of 5.6 ps, so a
   larger margin would make repair work on paths that routing improves.
 
 The same reasoning with one sigma on each side would give setup 15 ps and
-hold 25 ps, which we keep in reserve if the routed design of the next run
-misses by more than the ECO stage can repair.
+hold 25 ps.
 
 Not checked
 -----------
