@@ -249,8 +249,12 @@ delay the other leaves of the branch as well.
 
 A clock gate or a branch net that drives a register over a long wire gives it a
 slow edge (``u_csr/sticky[3]`` read 122 ps at TT in run ``first-pass``, against
-60 ps). The leaf balancing puts a buffer beside such a register, and the
-gated nets whose registers see more than 60 ps at SS get one too.
+60 ps, because it hung on a branch net of the free-running tree). The leaf
+balancing puts a buffer beside such a register when it is early, and the ECO
+stage buffers every register whose edge on the routed wire is over 75 ps at
+SS and at least 30 ps slower than at its driver, which only a long wire
+causes. The flow has no TT corner, and at SS the cells' own edges pass 60 ps
+on many short nets.
 
 Port timing
 -----------

@@ -9,22 +9,28 @@ set block [ord::get_db_block]
 # The SDC takes its port budgets from the clock arrival, so the SPEF is read
 # before it, and again after it because a later set_load is timed wrongly
 # until then.
-proc read_extracted { name } {
-  set spef [file join $::env(OBJECTS_DIR) $name.spef]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc read_parasitics { spef } {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
 }
 
-define_process_corner -ext_model_index 0 X
-read_extracted eco_before
+proc read_extracted { name } {
+  set spef [file join $::env(OBJECTS_DIR) $name.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_parasitics $spef
+}
+
+# The routed design's own SPEF is read instead of a new extraction, because
+# extraction rewrites the wires of every net and drops the router's patches.
+# The detailed route then found about 680,000 violations in its first
+# iteration.
+set routed_spef [file rootname $::env(ECO_SOURCE)].spef
+read_parasitics $routed_spef
 set ::clock_tree_built 1
 read_sdc $::env(RTU_SDC_FILE)
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $::env(OBJECTS_DIR) eco_before.spef]
-}
+read_parasitics $routed_spef
 report_tree_summary "routed, before the ECO"
 
 # NETLIST BEFORE
@@ -55,15 +61,123 @@ foreach net [$block getNets] {
 # Pin swaps, cloning and buffer removal are left out, because they move pins
 # between nets whose cells stay where they are.
 global_route -start_incremental
-# The hold margin is smaller than the flow's 15 ps: with 15 ps, repair put
-# about 650 buffers at the SRAM data pins, and the incremental global route
-# then failed with congestion (GRT-0116). The routed design read hold WNS
-# -6.9 ps with a TNS of -19.5 ps at the fast corner.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# The margins are small, because the parasitics are the extracted ones. With
+# the flow's hold margin of 15 ps, repair of run first-pass put about 650
+# buffers at the SRAM data pins, and the incremental global route then failed
+# with congestion (GRT-0116).
+set eco_setup_margin 2
 set eco_hold_margin 5
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $eco_hold_margin \
+repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 source [file join [file dirname [info script]] mend_hold.tcl]
 mend_hold 6 $eco_hold_margin 40
+
+# CLOCK PIN SLEW
+# A register far from the driver of its clock net sees a slow edge on the
+# routed wire (u_csr/sticky[3] of run first-pass: 122 ps at TT against
+# sign-off's 60 ps, 128 ps at the slow corner). Such registers get a buffer
+# of their own beside them. The flow has no TT corner, and at the slow corner
+# the cells' own edges pass 60 ps on many short nets, so a register is taken
+# when its edge is over 75 ps and at least 30 ps slower than at the driver,
+# which only a long wire does.
+set clock_slew_limit 75
+set wire_slew_limit 30
+set buffered 0
+foreach clock {clk lite_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set slow {}
+  dict for {pin corners} $pins {
+    set slew [get_property $pin slew_max]
+    if { $slew <= $clock_slew_limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver_slew 0.0
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver_pin [sta::find_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+        if { $driver_pin != "NULL" } {
+          set driver_slew [get_property $driver_pin slew_max]
+        }
+      }
+    }
+    if { $slew - $driver_slew > $wire_slew_limit } {
+      dict lappend slow [[$iterm getNet] getName] [list $pin $iterm $slew]
+    }
+  }
+  dict for {net sinks} $slow {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign $sink pin iterm slew
+      lappend pins $pin
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set micron [$block getDbUnitsPerMicron]
+    set count [llength $sinks]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] -load_pins $pins \
+      -location [list [expr {double($sum_x) / $count / $micron}] [expr {double($sum_y) / $count / $micron}]] \
+      -buffer_name "eco_clock_buffer_$buffered" -net_name "eco_clock_buffer_${buffered}_net"
+    puts [format "ECO: %d registers on %s with slow clock edges from the wire, buffered" $count $net]
+    incr buffered
+  }
+}
+
+# LITE_CLK BALANCE
+# The delay chain of lite_clk was chosen on estimated wires. On the extracted
+# wires, one chain buffer is added or taken out when that narrows the worse
+# of the two gaps, and the worse gap is over 15 ps. A BUFx12 of the chain is
+# about 21 ps at the slow corner and 13 ps at the fast corner (run closure-1).
+proc lite_clk_gaps { } {
+  set gaps {}
+  foreach corner {slow fast} {
+    lappend gaps [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival lite_clk $corner]}]
+  }
+  puts [format "ECO: lite_clk %.1f ps short of clk at the slow corner, %.1f ps at the fast corner" {*}$gaps]
+  return $gaps
+}
+
+proc chain_buffers { } {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^lite_clk_delay_buffer_([0-9]+)$} [$inst getName] -> number] } {
+      lappend buffers [list $number $inst]
+    }
+  }
+  return [lsort -integer -index 0 $buffers]
+}
+
+set chain_step {21.0 13.0}
+lassign [lite_clk_gaps] slow_gap fast_gap
+lassign $chain_step slow_step fast_step
+set worst [expr {max(abs($slow_gap), abs($fast_gap))}]
+set shorter [expr {max(abs($slow_gap + $slow_step), abs($fast_gap + $fast_step))}]
+set longer [expr {max(abs($slow_gap - $slow_step), abs($fast_gap - $fast_step))}]
+set top [lindex [chain_buffers] end 1]
+set port_net [[$top findITerm A] getNet]
+if { $worst > 15 && $shorter < $worst && $shorter <= $longer } {
+  # the buffer nearest the port goes, and its loads join the port net
+  set output [[$top findITerm Y] getNet]
+  odb::dbInst_destroy $top
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  odb::dbNet_destroy $output
+  puts "ECO: lite_clk chain shortened by one buffer"
+} elseif { $worst > 15 && $longer < $worst } {
+  lassign [$top getLocation] x y
+  set micron [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0] -net [$port_net getName] \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron + 1.0}]] \
+    -buffer_name "lite_clk_delay_buffer_eco" -net_name "lite_clk_delay_eco"
+  puts "ECO: lite_clk chain lengthened by one buffer"
+}
 
 # Only new and resized cells may move.
 set locked {}
@@ -120,5 +234,6 @@ global_connect
 write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 
 # Extraction drops the router's patches, so it follows the database write.
+define_process_corner -ext_model_index 0 X
 read_extracted eco_after
 report_tree_summary "after the ECO"
