@@ -14,8 +14,8 @@ Outline and placement
 ---------------------
 
 The die is 167.508 x 183.600 um (30,754 um2), fixed at RTL freeze. The core
-lies 1.08 um inside the die edge on every side, and no cell or supply strap of
-the block lies outside it.
+lies 1.08 um inside the die edge on every side. No cell lies outside it, and
+the supply straps end at least 0.67 um inside the die edge.
 
 * Orientation. Only R0 is allowed, and the LEF gives no ``SYMMETRY``. A
   mirrored copy would put the input streams on the east edge and move the M9
@@ -217,15 +217,16 @@ are low and settle before the next rising edge.
 Power
 -----
 
-The block's VDD and VSS pins are its straps on M9 and M8. The M9 straps run
-north to south on a 21.6 um pitch, VDD at x = 6.98 + 21.6k um and VSS at
-x = 3.78 + 21.6k um from the die's lower-left corner. The M8 straps run east to
-west on the same pitch, VSS at y = 3.78 + 21.6k um and VDD at y = 6.98 + 21.6k
-um. The chip feeds each rail through bumps centred on every other M9 strap of
-that rail, VDD at x = 28.58, 71.78, 114.98 and 158.18 um, VSS at x = 3.78,
-46.98, 90.18 and 133.38 um, each at y = 30, 75, 120 and 165 um. Sign-off feeds
-the block at those sixteen points a rail and takes them as ideal supplies, so
-the chip must deliver the nominal supply there.
+The block's VDD and VSS pins are its straps on M9 and M8. The M9 straps are
+2.0 um wide and run north to south on a 10.8 um pitch a rail, VDD centred at
+x = 6.98 + 10.8k um and VSS at x = 3.78 + 10.8k um from the die's lower-left
+corner. The M8 straps are 1.6 um wide and run east to west on a 5.4 um pitch
+a rail, VDD and VSS alternating every 2.7 um. The chip feeds each rail through
+bumps centred on every fourth M9 strap of that rail, VDD at x = 28.58, 71.78,
+114.98 and 158.18 um, VSS at x = 3.78, 46.98, 90.18 and 133.38 um, each at
+y = 30, 75, 120 and 165 um. Sign-off feeds the block at those sixteen points
+a rail and takes them as ideal supplies, so the chip must deliver the nominal
+supply there. The grid below M8 is derived in ``doc/plan.rst`` (Power grid).
 
 The static IR-drop limit is the specification's 3% per rail, measured from
 the feed points. ``rtu`` is the only level that the project signs off, and

@@ -109,12 +109,13 @@ views.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan checks and their self-tests, and the four-state reset check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan, scan and stall checks and their self-tests, and the four-state reset check |
 | `make place` | Synthesis, floorplan, scan swap, power grid and placement into `build/rtu` |
 | `make final` | The flow to the routed design and its GDS in `build/rtu/results` (detailed routing uses `ROUTE_CORES`, 14) |
-| `make eco` | A repair round on the routed design in `build/rtu-eco` (its detailed route does not work yet) |
-| `make signoff` | The whole flow to GDS, then `signoff run signoff/rtu.toml` and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
-| `make views` | Hand-off views in `build/views` |
+| `make eco` | The repair round on the routed design, on its extracted parasitics, into `build/rtu-eco`; sign-off reads its results |
+| `make signoff` | The whole flow with the ECO, then `signoff run signoff/rtu.toml`, the four-state check, the scan shift simulation, the stall check and the target check (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make views`, `make views-readback` | Hand-off views in `build/views`, and their readback as a macro in an empty top |
+| `make picture`, `make drop-map` | The layout picture and the drop map of both rails, as in `runs/` |
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes.
