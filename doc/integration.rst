@@ -5,10 +5,10 @@ The ``rtu`` macro is placed 32 times on the die. Each copy works on its own
 graph shard and has no connection to the others. These notes give what the
 chip must provide around each copy and what it can expect at the pins.
 
-Figures marked *first-pass* come from the routed database of run
-``first-pass`` (``runs/first-pass.rst``) and its sign-off report. They will be
-replaced by those of the final run. The block is not signed off yet (see Open
-items).
+Figures marked *closure-1* come from the routed database of run
+``closure-1`` (``runs/closure-1.rst``) and its sign-off report, and those
+marked *first-pass* from run ``first-pass``. The block is not signed off yet
+(see Open items).
 
 Outline and placement
 ---------------------
@@ -113,14 +113,14 @@ Group               Edge   Layer  Pins   Clock     Input delay  Output delay
 
 The delays are the time used outside the block in mode ``func``. Each counts
 from the mean clock arrival at the block's registers, not from the clock pin
-(first-pass):
+(closure-1):
 
-============  ======  ======  ======
-Clock         SS      TT      FF
-============  ======  ======  ======
-``clk``       352 ps  265 ps  216 ps
-``lite_clk``  390 ps  281 ps  218 ps
-============  ======  ======  ======
+============  ======  ======
+Clock         SS      FF
+============  ======  ======
+``clk``       386 ps  221 ps
+``lite_clk``  415 ps  245 ps
+============  ======  ======
 
 An input launched by the neighbour's register on the same clock edge must
 therefore reach the pin 360 ps after that register is clocked, if the chip's
@@ -146,20 +146,19 @@ Clocks
 so a larger skew can break hold on the CSR paths inside the block, where chip
 timing with the Liberty model cannot see it.
 
-Insertion delays from the clock pin (first-pass):
+Insertion delays from the clock pin to the registers, on the extracted
+design (closure-1):
 
 ============  ============  ===============  ============  ===============
 Clock         SS, mean      SS, min to max   FF, mean      FF, min to max
 ============  ============  ===============  ============  ===============
-``clk``       351.9 ps      293 to 437 ps    215.9 ps      182 to 271 ps
-``lite_clk``  389.7 ps      362 to 387 ps    217.5 ps      204 to 221 ps
+``clk``       386.0 ps      362.7 to 428.6   220.7 ps      205.9 to 262.5
+``lite_clk``  415.3 ps      410.3 to 420.7   245.3 ps      241.4 to 251.6
 ============  ============  ===============  ============  ===============
 
-The means are sign-off's, over the registers. The ranges are the models'
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Inside the block
-``lite_clk`` reaches its registers 38 ps after ``clk`` at SS and 2 ps after at
-FF. The chip must balance each clock pin to
-the same source edge and leave this difference to the block.
+Inside the block ``lite_clk`` reaches its registers 29.3 ps after ``clk`` at
+SS and 24.6 ps after at FF. The chip must balance each clock pin to the same
+source edge and leave this difference to the block.
 
 In scan shift both clocks run at 200 MHz from the tester, in phase.
 
@@ -230,47 +229,37 @@ supply there. The grid below M8 is derived in ``doc/plan.rst`` (Power grid).
 
 The static IR-drop limit is the specification's 3% per rail, measured from
 the feed points. ``rtu`` is the only level that the project signs off, and
-sign-off's ``ir`` check judges the drop. Run first-pass read 9.89% (69.2 mV) on
-VSS and 5.83% (40.8 mV) on VDD.
+sign-off's ``ir`` check judges the drop. In run closure-1 sign-off stopped on
+the locked macro power of 0 mW for the 256x32 macros, and the same check with
+0.001 mW for them read 1.63% (11.4 mV) on VDD and 1.46% (10.2 mV) on VSS
+(``runs/drop-map.png``). Run first-pass, on the earlier grid and the earlier
+macro powers, read 9.89% on VSS and 5.83% on VDD.
 
-Power at TT over the sustained workload of the testbench (first-pass):
-
-=====================  =========
-Part                   Power
-=====================  =========
-SRAMs                  62.1 mW
-Clock network          7.5 mW
-Leakage                1.4 mW
-Total                  86.8 mW
-=====================  =========
-
-The SRAM figure counts each macro's Liberty power, which charges 2.69 pJ a
-cycle at its clock pin (3.0 mW at 1.125 GHz), plus a fixed power per macro.
-Run first-pass added the specification's 4 mW per 256x128 macro and 1.5 mW
-per 256x32 macro on top of the Liberty power, so it counted the clock-pin
-power twice. Sign-off's limits now add 1.0 mW per 256x128 macro and none per
-256x32 macro. A 256x128 macro then counts 4.0 mW as the specification says,
-and a 256x32 macro 3.0 mW, since its clock pin alone is over the 1.5 mW. The
-next run should read about 24 mW less in the SRAMs and less drop. All SRAM
-power rests on the typical-only fakeram views and is an estimate.
+Power at TT over the sustained workload of the testbench is 63.3 mW
+(closure-1, same configuration). It counts each SRAM's Liberty power, which
+charges 2.69 pJ a cycle at its clock pin (3.0 mW at 1.125 GHz), plus 1.0 mW
+for each 256x128 macro, so that a 256x128 macro counts the specification's
+4 mW and a 256x32 macro 3.0 mW, since its clock pin alone is over the
+specification's 1.5 mW. All SRAM power rests on the typical-only fakeram
+views and is an estimate.
 
 Open items
 ----------
 
-* The block is not signed off. Run first-pass failed on setup (-12.8 ps at one
-  endpoint), hold (down to -6.9 ps at FF), port skew (one register 1.2 ps
-  over), clock slew, electrical slew and static IR drop
-  (``signoff/pending``).
-* The views come from the final stage's results, because the ECO stage has
-  no working detailed route yet. They will be written again from the
-  database that sign-off reads when that changes.
+* The block is not signed off. Run closure-1 misses setup by 10.5 ps at four
+  endpoints and hold by up to 18.0 ps at FF (CSR read data and, in shift
+  mode, SRAM write data), ``signoff/pending``. The ECO stage repaired them
+  but its detailed route did not finish in time, so the views come from the
+  final stage's design, which carries these misses.
+* Power and IR drop were judged in a scratch configuration (see Power),
+  because sign-off refuses the locked macro power of 0 mW.
 * The timing models carry no on-chip variation and no clock reconvergence
-  credit. Against sign-off, the readback read input checks 12 to 24 ps
-  optimistic and clock-to-output 9 to 75 ps pessimistic (first-pass,
+  credit. Against sign-off, the readback read input checks 11 to 33 ps
+  optimistic and clock-to-output 8 to 71 ps pessimistic (closure-1,
   ``runs/views-readback.rst``). Chip timing that needs sign-off's figures
   should read ``rtu.v`` with the SPEF and the standalone SDC of the corner.
-* ``lite_clk`` reaches its registers 38 ps after ``clk`` at SS, against the
-  block's balance target of 30 ps.
+* ``lite_clk`` reaches its registers 29.3 ps after ``clk`` at SS, just inside
+  the block's balance target of 30 ps.
 * In OpenSTA, a clock gate whose test enable is held high passes no clock
   edge, so flat timing of mode ``shift`` leaves the gated registers untimed.
   Sign-off times them.

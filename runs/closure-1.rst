@@ -80,3 +80,102 @@ The 12,317 hold buffers drive 5,200 scan inputs (SI), 3,880 other hold
 buffers, 4,329 logic inputs, 602 SRAM inputs and 309 flop D inputs. The
 scan chain hops from a flop's output to the next scan input carry no logic,
 so most of them take a buffer or two at a hold margin of 15 ps.
+
+Detailed route
+--------------
+
+Detailed routing at 14 threads took 2 h 46 min (27.9 GB peak) and reached
+no violations after eight iterations (20,334, 2,912, 1,891, 110, 25, 10, 10
+and 0), against 2 h 37 min for run first-pass. The final report on the
+extracted design read:
+
+.. code-block:: text
+
+   Insertion clk      slow registers  7592  min  362.7  mean  386.0  max  428.6 ps
+   Insertion clk      fast registers  7592  min  205.9  mean  220.7  max  262.5 ps
+   Insertion lite_clk slow registers    97  min  410.3  mean  415.3  max  420.7 ps
+   Insertion lite_clk fast registers    97  min  241.4  mean  245.3  max  251.6 ps
+   Slack slow setup WNS    -10.5 TNS      -22.1  hold WNS     11.2 TNS        0.0 ps
+   Slack fast setup WNS    222.8 TNS        0.0  hold WNS    -18.0 TNS     -377.4 ps
+
+The ``clk`` tree came out 81 ps faster at SS than its estimate at global
+route (466.6 ps), where run first-pass moved by 47 ps, while ``lite_clk`` moved
+by 14 ps. The lite_clk chain, chosen on the first pass's correlation,
+therefore left ``lite_clk`` 29.3 ps after ``clk`` at SS and 24.6 ps at FF,
+inside the 30 ps target but not centred on it. The spread of ``clk`` at SS
+is 66 ps routed against 46 ps at global route and 91 ps routed in run
+first-pass. Where the extra 20 ps come from was not analysed.
+
+ECO round
+---------
+
+The ECO stage ran on the routed design (``make eco`` at 10 threads, from
+22:58), reading the design's own SPEF. Its repair found 4 setup and 90 hold
+endpoints, resized 4 cells and inserted 156 hold buffers, found no register
+with a slow clock edge from a long wire, and took one buffer out of the
+lite_clk chain::
+
+   ECO: lite_clk -29.3 ps short of clk at the slow corner, -24.5 ps at the fast corner
+   ECO: lite_clk chain shortened by one buffer
+   ECO: 328 nets to route again
+
+Pin access took 5 min. The first iteration of the detailed route took
+51 min at 10 threads (part of it beside ``make ci`` at 3 threads) and left
+1,993 violations around the 328 nets; the second iteration had done 20% after
+10 min. The router visits the whole die in every iteration, whatever it has
+to route, so the round would have needed about another hour. It was stopped
+at 00:14 to leave the session time for sign-off, and sign-off read the final
+stage's results. The ECO's repair is therefore not in the signed design.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` on the final stage's design ended
+SIGNOFF FAIL::
+
+   SIGNOFF FAIL rtu (not signed off): 24 passed; failed: power, ir, clocks; open: slack
+
+* slack: setup -10.5 ps at 4 of 16,566 endpoints at SS; hold -18.0 ps at FF
+  (43 endpoints in func, CSR read data fed from the event counters; 11 in
+  shift, SRAM write data) and -4.9 ps at TT (6). Listed.
+* clocks: every item passed except the two pending rows of run first-pass
+  (port skew and clock slew), under which nothing failed any more. The rows
+  were removed after the run, and the electrical row likewise.
+* power and ir stopped at once::
+
+     error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero
+
+  The locked limits give the 256x32 macro 0 mW on top of its Liberty power.
+  The same command ran ``--only power,ir`` on the same design from a scratch
+  configuration that gives it 0.001 mW instead (out of the repository):
+  power 63.3 mW at TT, drop 1.63% on VDD and 1.46% on VSS against 3%, each
+  item passing apart from the two IR rows of run first-pass. Both checks
+  stay listed with a ``tool:`` reason.
+
+The project's own checks passed: XCHECK PASS, SCAN PASS, STALLCHECK PASS,
+and ``make targets`` (SLVT 1.0%; clock balance 29.2 ps at SS and 24.8 ps at
+FF against 30 ps; floorplan check passed).
+
+=====================================  ====================  ====================
+Figure                                 first-pass            closure-1
+=====================================  ====================  ====================
+setup WNS at SS                        -12.8 ps (1 endpoint) -10.5 ps (4)
+hold WNS at FF                         -6.9 ps (10 + 5)      -18.0 ps (43 + 11)
+clk spread at SS, routed               310 to 407 ps         363 to 429 ps
+lite_clk after clk, SS / FF            38 / 2 ps             29.3 / 24.6 ps
+port skew                              45.6 ps (fail)        pass
+clock slew                             122 ps at TT (fail)   pass
+electrical slew                        up to 359 ps (fail)   pass
+IR drop, VDD / VSS                     5.83 / 9.89%          1.63 / 1.46% (stand-in)
+power at TT                            86.8 mW               63.3 mW (stand-in)
+cells, of them hold buffers            64,778 / 13,921       63,436 / 12,317
+=====================================  ====================  ====================
+
+Not done in this run: the ECO round to its end, so the hold and setup misses
+that it repaired stay in the signed design; a lite_clk chain set closer to
+the middle of its window (the routed clk tree moved by 81 ps from its global
+route estimate, against 47 ps in the correlation run); the hold buffers on
+scan chain hops. ``buffer_slow_clock_nets`` in ``flow/clock_balance.tcl``
+added nothing, because after the builder's tree no clock gate drives
+registers directly, and it reads the slew in the wrong unit; the ECO's own
+check of clock-pin slew took its place.

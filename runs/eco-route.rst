@@ -110,3 +110,17 @@ What was not checked
   (DRT-1231) would also only show in the later iterations.
 - The hand-off steps after the ECO (``6_report``, the GDS) and sign-off were
   not run on the ECO's database.
+
+Run closure-1
+-------------
+
+On the routed design of run closure-1, the round at 10 threads changed 328
+nets (156 hold buffers, 4 resized cells, one lite_clk chain buffer taken
+out). The first iteration took 51 min and ended with 1,993 violations, where
+the full route of the same design had 20,334 after its first iteration, so
+the untouched wiring was kept. The second iteration had done 20% after
+10 min when the round was stopped to leave time for sign-off
+(``runs/closure-1.rst``). A whole round at this size takes about as long as
+the later iterations of a full route, because the router visits every part
+of the die in each iteration.
+

@@ -23,3 +23,6 @@ closure-1-place,2026-12-21,177c178,global place,-9.4,-18.6,,,,,grid d; scan_en t
 closure-1-cts-hold20,2026-12-21,177c178-dirty,cts,10.6,0.0,1.8,,,,hold margin 20 ps: 9333 endpoints and 7125 hold buffers; stage run again at 15 ps
 closure-1-cts,2026-12-21,177c178,cts,10.0,0.0,11.2,,,8107.2,leaf balance 277 delay buffers (SS spread 400-475 to 437-476 ps); lite_clk 12 BUFx12; 7258 hold endpoints and 6100 hold buffers; 61880 cells
 closure-1-grt,2026-12-21,177c178,global route,9.5,0.0,-1.3,0,,8222.6,0 overflow (M6 8.8% and M7 5.0% used); 34 setup buffers; 1128 hold buffers; 63436 cells (12317 hold buffers by name); SLVT 1.0%
+closure-1-route,2026-12-21,177c178,detailed route,-10.5,-22.1,-18.0,0,0,8222.6,14 threads; violations 20334 2912 1891 110 25 10 10 0; 2 h 46 min; 27.9 GB; final report with extracted parasitics; lite_clk 29.3 ps after clk at SS and 24.6 at FF
+ci-clone3,2026-12-21,7fbf2bd,global place,,,,,,,make ci from a clean clone at 3 cores (signoff 2): 11 passed 0 failed in 27 min
+closure-1,2026-12-22,177c178,signoff,-10.5,-22.1,-18.0,0,0,8222.6,make signoff: SIGNOFF FAIL (power and ir stop on the locked 0 mW macro power; clocks on stale pending rows; slack open); stand-in power 63.3 mW and IR 1.63% VDD 1.46% VSS; 24 checks pass; own checks pass

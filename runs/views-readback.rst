@@ -118,3 +118,27 @@ What was not checked
 * The FF SPEF equals the SS one, since the extraction rules have one model.
 * Every arc through an SRAM rests on the typical-only fakeram views and is an
   estimate.
+
+Run closure-1
+-------------
+
+The views were written again with ``make views`` from the final stage of run
+``closure-1``, which sign-off read, and ``make views-readback`` passed at both
+corners (0 failures; 443 pins, 167.508 x 183.600 um, drc and lvs passed on
+the same GDS). Model slack minus sign-off's slack:
+
+===========================================  ========  ========
+Item                                         SS        FF
+===========================================  ========  ========
+``edge_tdata`` setup slack                   +21.3 ps  +18.3 ps
+``edge_tdata`` hold slack                    +33.4 ps  +11.3 ps
+``acc_tdata`` clock-to-output max slack      -71.0 ps  -44.3 ps
+``acc_tdata`` clock-to-output min slack      -25.7 ps  -8.4 ps
+``csr_rdata`` clock-to-output max slack      -59.8 ps  -33.9 ps
+``csr_rdata`` clock-to-output min slack      -35.4 ps  -20.1 ps
+===========================================  ========  ========
+
+The standalone SDCs reproduce sign-off's mean arrivals (386.0 and 415.3 ps
+at SS, 220.7 and 245.3 ps at FF) to 0.1 ps. As before, the models read input
+checks optimistic and outputs pessimistic, and the differences are reported,
+not held to a tolerance.

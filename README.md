@@ -11,37 +11,41 @@ copies on the die.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed design of run `first-pass` (`make picture
+The picture is the routed design of run `closure-1` (`make picture
 PICTURE_DB=build/rtu/results/6_final.odb`), its cells in one colour per unit:
 the SRAM row along the south edge with the weight loader and sequencer
 (greens), the feature skew (orange), the accumulator pipeline (blue) and the
 drain (cyan) in its channels, and above it the MAC array (red), the ingest and
 sorter (purples) and the CSR block (pink). Wires are not drawn.
+`runs/drop-map.png` is the static drop of both rails in the same run, drawn by
+`make drop-map` (`scripts/drop_map.py`) from the voltage files of the
+stand-in ir run described under Status.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column (records in
-`runs/`, table in `runs/runs.csv`). Run `first-pass` is the first whole `make
-signoff` (`runs/first-pass.rst`); its sign-off figures are in
-`runs/signoff.csv`, which `signoff run --record` wrote. Its verdict was
-SIGNOFF FAIL, with every miss listed in `signoff/pending`.
+The figures below come from run `closure-1`, whose flow inputs are those of
+commit 177c178 (`runs/closure-1.rst`), signed off with `make signoff
+SIGNOFF_ARGS=--record` on its final stage (rows in `runs/signoff.csv`), unless
+the last column names another run. The table of runs is `runs/runs.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, WNS >= 0 | -12.8 ps at one endpoint (sign-off, routed) | first-pass |
-| Hold, all corners | WNS >= 0 | -6.9 ps at FF (10 endpoints in func), -3.4 ps at SS (7) and TT (1) | first-pass |
-| clk and lite_clk balance | within 30 ps (mean insertion) | 38 ps at SS (352 and 390 ps), 2 ps at FF (216 and 218 ps); the target check reads 40.4 ps at SS | first-pass |
-| Port registers against the mean clock arrival | 44.45 ps (5% of the period) | 45.6 ps, one of 333 registers | first-pass |
-| Shard figure, 512 edges, 16 types | 4,000 cycles at four columns (locked), 6,048 at two | 5,662 cycles at two columns | first-pass (bench `workload`) |
+| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, WNS >= 0 | -10.5 ps at 4 of 16,566 endpoints (sign-off, routed) | closure-1 |
+| Hold, all corners | WNS >= 0 | -18.0 ps at FF (43 endpoints in func, 11 in shift), -4.9 ps at TT (6), met at SS | closure-1 |
+| clk and lite_clk balance | within 30 ps (mean insertion of the flip-flops) | 29.2 ps at SS (flip-flop means 386 and 415 ps), 24.8 ps at FF (`make targets`) | closure-1 |
+| Port registers against the mean clock arrival | 44.45 ps (5% of the period) | met (sign-off's clocks check) | closure-1 |
+| Clock slew at the registers | 60 ps at TT | met (sign-off's clocks check) | closure-1 |
+| Slew, capacitance, fanout | Liberty limits | met (sign-off's electrical check) | closure-1 |
+| Shard figure, 512 edges, 16 types | 6,048 cycles at two columns (locked goal) | 5,662 cycles | closure-1 (bench `workload`) |
 | Columns | 4 planned, 2 allowed | 2 | synth-columns |
-| Instances | about 50,000 | 49,502 at synthesis, 64,778 routed (hold buffers and the scan enable tree) | first-pass |
-| Outline | at most 1.4:1, from 56% utilization | core 165.348 x 181.440 um, die 167.508 x 183.600 um (1.10:1), 56.3% at floorplan | first-pass |
-| Scan | 16 chains, no clk and lite_clk mixing | 15 chains of 506 or 507 clk flops, 1 of 97 lite_clk flops; shift simulation passes | first-pass, `make scan-sim` |
-| SLVT share | at most 25% | 1.0% | first-pass |
-| Routing | signals M2 to M7, supply on M8 and M9 | 0 router violations; DRC and LVS pass | first-pass |
-| Static IR drop | 3% per rail (1.5% for the block) | 9.89% on VSS, 5.83% on VDD | first-pass |
-| Power, sustained workload | | 86.8 mW at TT (62.1 mW of it in the SRAMs) | first-pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: structure (since listed), slack, clocks, electrical and ir fail; 22 checks pass, among them equiv, rtl, gatesim, drc, lvs, routing, power, coverage and mutants | first-pass |
+| Instances | about 50,000 | 49,502 at synthesis, 63,436 routed: 45,797 logic, 12,317 hold buffers, 2,319 clock tree, 2,333 other repair, 364 port buffers, 306 scan enable tree | closure-1 |
+| Outline | at most 1.4:1, from 56% utilization; 30,755 um2 (locked goal) | die 167.508 x 183.600 um (30,754.5 um2, 1.10:1) | closure-1 |
+| Scan | 16 chains, no clk and lite_clk mixing | 15 chains of 506 or 507 clk flops, 1 of 97 lite_clk flops; shift simulation passes | closure-1, `make scan-sim` |
+| SLVT share | at most 25% | 1.0% (621 of 63,377 cells) | closure-1 |
+| Routing | signals M2 to M7, supply on M8 and M9 | 0 router violations; sign-off's drc and lvs pass | closure-1 |
+| Static IR drop | 3% per rail | 1.63% on VDD, 1.46% on VSS (sign-off's ir check in a scratch configuration with 0.001 mW for each 256x32 macro, because sign-off refuses the locked 0 mW; `runs/drop-map.png`) | closure-1 |
+| Power, sustained workload | | 63.3 mW at TT (same scratch configuration) | closure-1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack open (setup and hold, listed); power and ir stop on the locked macro power of 0 mW (listed, tool); clocks failed only on two pending rows that no longer had a miss, since removed; 24 checks pass, among them drc, lvs, equiv, rtl, gatesim, routing, electrical, coverage, mutants and goals | closure-1 |
 
 Figures that depend on the SRAM views rest on the platform's typical-only
 fakeram timing and are estimates.
@@ -50,52 +54,52 @@ fakeram timing and are estimates.
 
 RTL freeze: the RTL of commit a82525f (2026-12-21) is frozen, and the outline
 derived from it is fixed in `flow/config.mk` (core 165.348 x 181.440 um, die
-167.508 x 183.600 um). A change to `rtl/` now needs a reason from a report, a
-review finding or a failing test, named in its commit message
-(`doc/plan.rst`, Floorplan).
+167.508 x 183.600 um). A change to `rtl/` needs a reason from a report, a
+review finding or a failing test, named in its commit message (`doc/plan.rst`,
+Floorplan).
 
 What is closed:
 
 * Specification (`doc/interface.rst`, `doc/plan.rst`), review table
   (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
 * Full RTL and the reference model. The testbench's twelve runs pass, with
-  100% line and about 99% branch coverage, and sign-off's mutant draw is
-  caught at the bar (survivors in `doc/plan.rst`).
+  full line coverage, and sign-off's mutant draw is caught at the bar.
 * Constraints for both modes and the flow to GDS: scan swap and stitching
-  with a scan enable buffer tree, SRAMs on a y grid that puts their pins on
-  M4 tracks, balanced clock trees, repair at the tree and at global route,
-  detailed route, and an ECO stage that repairs the routed design and puts
-  a buffer in front of each input that `repair_timing` leaves with a hold
-  miss.
+  with a scan enable tree and trunk repeaters, SRAMs on a y grid that puts
+  their pins on M4 tracks, a power grid sized from the current
+  (`doc/plan.rst`, Power grid), a clock tree whose early leaves are
+  balanced and whose lite_clk chain is set on the gaps expected after
+  routing, repair at the tree and at global route with margins taken from
+  `runs/rc-correlation.rst`, and detailed route.
+* From run `closure-1`: port skew, clock slew and electrical slew, which
+  failed in run `first-pass`, now pass sign-off. Static IR drop passes in the
+  stand-in run below (9.89% and 5.83% in run `first-pass`).
 * The project's own checks, each seen to fail on a bad input: the floorplan
-  check (now also SRAM pins against the M4 tracks), the four-state reset
-  check, the scan shift simulation and the target check.
+  check, the four-state reset check, the scan shift simulation, the stall
+  check (`make stall-check`) and the target check.
+* Hand-off views (`make views`, `make views-readback`), built from the signed
+  design (`runs/views-readback.rst`).
 
 What is open (each with its figure and cause in `signoff/pending`):
 
-* Sign-off of run `first-pass` failed on slack (setup -12.8 ps at one
-  endpoint, hold down to -6.9 ps at up to 10 endpoints a corner), clock port skew (one
-  register 1.2 ps over) and clock slew (one flop behind a clock gate),
-  electrical slew (9 to 11 pins), and static IR drop (9.89% on VSS and 5.83%
-  on VDD against 3%). The structure check failed on the specification's
-  constant response bits and ignored inputs, which are now listed under
-  `[[allow]]` with their reasons; `signoff run --only structure` passed on
-  the same design afterwards.
-* The ECO stage (`make eco`) repairs the routed design (setup +1.1 ps, hold
-  met with 43 buffers), but its detailed route found 679,651 violations in
-  its first iteration and was stopped, so sign-off reads the final stage's
-  results. Until it works, the timing, slew and clock misses above stay.
-* `lite_clk` stands 38 ps after `clk` at SS in the routed design, against
-  a balance target of 30 ps: its delay chain was set on estimated wires
-  before routing (`scripts/targets.tcl` fails on it).
-* The power grid: the SRAM supply pins reach the grid only through the M5
-  straps that cross them, and the core straps were not sized for 87 mW.
-* The shard-figure goal: the locked 4,000 cycles are stated for four
-  columns.
-* The hand-off views (`make views`: LEF, SS and FF Liberty, each corner in a
-  session of its own, GDS, netlist, SPEF and both SDCs) were built from the
-  routed design of run `first-pass`; their figures were not checked against
-  sign-off's.
+* Slack. Setup misses by 10.5 ps at four endpoints at SS, and hold by up to
+  18.0 ps at FF on 43 CSR read-data inputs fed from the event counters and
+  11 SRAM write-data inputs in shift mode, and by 4.9 ps at TT. Routing moved
+  hold further than the correlation of run `first-pass` predicted.
+* The ECO stage. It now routes only what it changes (`runs/eco-route.rst`)
+  and repaired all of these endpoints in run `closure-1` (156 hold buffers,
+  4 resized cells), but its detailed route takes about two hours at this
+  size and was stopped to leave time for sign-off. Sign-off reads the final
+  stage's results.
+* Power and IR drop (`tool:` rows). The locked limits give the 256x32 macro
+  0 mW on top of its Liberty power, and sign-off stops on a macro power of 0
+  ("must be a macro of the layout, with a power above zero"). In their place,
+  the same command ran `--only power,ir` on the same design from a scratch
+  configuration that gives that macro 0.001 mW: power 63.3 mW, drop 1.63% on
+  VDD and 1.46% on VSS, both checks passing apart from the two IR rows then
+  still listed.
+* Hold buffers are a fifth of the cells; 5,200 of their loads are scan
+  inputs behind chain hops with no logic.
 
 The design is not signed off.
 
