@@ -15,9 +15,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # MODE
-# Shift mode selects the scan inputs of every flop, opens every clock gate
-# through its test enable and holds the SRAM chip enables low.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here. The tester raises it to shift (every flop takes
+# its scan input, every clock gate is open through its test enable and the
+# SRAM chip enables are held low) and lowers it for the capture cycle, so
+# both the scan input paths and the functional paths are timed, and so is
+# scan_en itself at every scan-flop SE pin and clock-gate TE pin.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -40,6 +42,16 @@ set_input_delay {*}$lite_clock -max 1000 [get_ports {scan_in[15]}]
 set_input_delay {*}$lite_clock -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$lite_clock -max 1000 [get_ports {scan_out[15]}]
 set_output_delay {*}$lite_clock -min 0 [get_ports {scan_out[15]}]
+
+# scan enable
+# The tester drives scan_en from the same channels and edge as the scan
+# inputs: it changes no earlier than the clock edge and settles within
+# 1,000 ps of it, against the mean clock arrival at the registers. Both
+# clocks run in phase, so the clk flops' mean stands for the edge; paths to
+# the lite_clk flops and clock gates are timed from it as paths between the
+# two clocks.
+set_input_delay {*}$core_clock -max 1000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # functional ports
 # They keep their functional budgets, so that every path into and out of

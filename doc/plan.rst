@@ -219,10 +219,14 @@ The two modes are ``func`` and ``shift``. In ``shift``, both clocks run at 200 M
 from the tester, in phase, ``scan_en`` is high, and every clock gate is open
 through its test enable. There are 16 chains, and no chain mixes ``clk`` and
 ``lite_clk`` flops. Resets are synchronous, so every flop is a scan flop with no
-reset bypass. Both modes hold ``scan_en`` by case analysis, so timing repair
-does not buffer it: the stitching hook (``flow/scan_stitch.tcl``) drives its
-7,940 scan-flop and clock-gate pins through a buffer tree of 256, 32 and 4
-buffers, built by halving the loads' box along its longer side.
+reset bypass. Mode ``func`` holds ``scan_en`` low by case analysis, and the
+flow times only that mode, so timing repair does not buffer it: the
+stitching hook (``flow/scan_stitch.tcl``) drives its 7,940 scan-flop and
+clock-gate pins through a buffer tree of 256, 32 and 4 buffers, built by
+halving the loads' box along its longer side. Mode ``shift`` leaves
+``scan_en`` free with an input delay of 0 to 1,000 ps from the tester, so
+sign-off times the tree at every SE pin, beside the scan and functional
+paths, at 200 MHz.
 
 Clock tree
 ----------

@@ -1,5 +1,5 @@
 # TEST AND SIGN-OFF
-.PHONY: ci function signoff signoff-record picture drop-map targets targets-selftest
+.PHONY: ci function signoff signoff-record picture drop-map targets targets-selftest scan-en-timing scan-en-timing-selftest
 
 # The test command of the repository: function checks, the flow through
 # global placement and every check that runs on the placed design.
@@ -21,6 +21,7 @@ signoff: eco
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory stall-check || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory scan-en-timing || status=1; \
 	exit $$status
 
 signoff-record: eco
@@ -76,3 +77,29 @@ targets-selftest: eco
 	openroad -exit -no_splash -threads $(TARGETS_THREADS) scripts/targets.tcl > $(WORK_HOME)/targets_selftest.log; \
 	status=$$?; cat $(WORK_HOME)/targets_selftest.log; \
 	test $$status -eq 1 && grep -q "^FAIL clock balance slow" $(WORK_HOME)/targets_selftest.log
+
+# SCAN ENABLE TIMING IN MODE SHIFT
+# The arrival of scan_en at every SE pin and the window around the clk edge
+# in which it must hold still, at SS and FF, from the shift constraints.
+scan-en-timing: eco
+	status=0; \
+	for corner in slow:SS fast:FF; do \
+	  name=$${corner%%:*}; \
+	  if [ $$name = slow ]; then libs="$(call corner_libs,SS)"; else libs="$(call corner_libs,FF)"; fi; \
+	  FINAL_DB=$(SIGNED)/6_final.odb FINAL_SPEF=$(SIGNED)/6_final.spef SDC=constraints/shift.sdc \
+	  CORNER=$$name LIB_FILES="$$libs" \
+	  openroad -exit -no_splash -threads $(TARGETS_THREADS) scripts/scan_en_timing.tcl \
+	    > $(WORK_HOME)/scan_en_timing_$$name.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|scan_en)" $(WORK_HOME)/scan_en_timing_$$name.log; \
+	  grep -q "^PASS scan_en $$name" $(WORK_HOME)/scan_en_timing_$$name.log || status=1; \
+	done; \
+	exit $$status
+
+# The shift constraints with scan_en held by case analysis must fail: no SE
+# pin is then timed
+scan-en-timing-selftest: eco
+	FINAL_DB=$(SIGNED)/6_final.odb FINAL_SPEF=$(SIGNED)/6_final.spef SDC=tests/cases/scan_en_held.sdc \
+	CORNER=slow LIB_FILES="$(call corner_libs,SS)" \
+	openroad -exit -no_splash -threads $(TARGETS_THREADS) scripts/scan_en_timing.tcl > $(WORK_HOME)/scan_en_timing_selftest.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL)" $(WORK_HOME)/scan_en_timing_selftest.log; \
+	test $$status -eq 1 && grep -q "^FAIL scan_en slow: .* SE pins have no timed path from scan_en" $(WORK_HOME)/scan_en_timing_selftest.log

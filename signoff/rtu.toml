@@ -74,6 +74,11 @@ input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.36]
