@@ -5,11 +5,12 @@ The ``rtu`` macro is placed 32 times on the die. Each copy works on its own
 graph shard and has no connection to the others. These notes give what the
 chip must provide around each copy and what it can expect at the pins.
 
-Figures marked *closure-2* come from the routed database of run
-``closure-2`` (the ECO stage's results, ``runs/closure-2.rst``) and its
-sign-off report, those marked *closure-1* from run ``closure-1``, the same
-design before the ECO, and those marked *first-pass* from run
-``first-pass``. The block is not signed off yet (see Open items).
+Figures marked *release-1.0.1* come from the routed database of release
+1.0.1 (the ECO stage's results, ``runs/release-1.0.1.rst``), which sign-off
+passes, and its sign-off report. Those marked *closure-2* come from run
+``closure-2`` (``runs/closure-2.rst``), those marked *closure-1* from run
+``closure-1``, the same design before the ECO, and those marked
+*first-pass* from run ``first-pass``.
 
 Outline and placement
 ---------------------
@@ -105,7 +106,7 @@ Group               Edge   Layer  Pins   Clock     Input delay  Output delay
 ``scan_out[14:0]``  North  M5     15     clk                    444 ps
 ``scan_in[15]``     North  M5     1      lite_clk  889 ps
 ``scan_out[15]``    North  M5     1      lite_clk               889 ps
-``scan_en``         North  M5     1                Static
+``scan_en``         North  M5     1      clk       1,000 ps
 ``clk``             North  M5     1
 ``lite_clk``        North  M5     1
 ``VDD``, ``VSS``    All    M8,    2
@@ -114,7 +115,7 @@ Group               Edge   Layer  Pins   Clock     Input delay  Output delay
 
 The delays are the time used outside the block in mode ``func``. Each counts
 from the mean clock arrival at the block's registers, not from the clock pin
-(closure-2):
+(release-1.0.1):
 
 ============  ======  ======
 Clock         SS      FF
@@ -126,8 +127,9 @@ Clock         SS      FF
 An input launched by the neighbour's register on the same clock edge must
 therefore reach the pin 360 ps after that register is clocked, if the chip's
 tree clocks it together with the RTU's registers. The minimum delay is 0 ps on
-every port. In mode ``shift`` the scan ports have 1,000 ps each way against
-5 ns, and the functional ports keep their budgets.
+every port. In mode ``func`` ``scan_en`` is held low. In mode ``shift`` the
+scan ports and ``scan_en`` have 1,000 ps each way against 5 ns, and the
+functional ports keep their budgets.
 
 The block's timing assumes a BUFx2_ASAP7_75t_R driving every input, a load
 of 4 fF on every output and 10 fF on ``acc_tvalid``, ``acc_tdata`` and
@@ -148,7 +150,7 @@ so a larger skew can break hold on the CSR paths inside the block, where chip
 timing with the Liberty model cannot see it.
 
 Insertion delays from the clock pin to the registers, on the extracted
-design (release-1.0, final report of the ECO stage):
+design (release-1.0.1, final report of the ECO stage):
 
 ============  ============  ===============  ============  ===============
 Clock         SS, mean      SS, min to max   FF, mean      FF, min to max
@@ -157,9 +159,9 @@ Clock         SS, mean      SS, min to max   FF, mean      FF, min to max
 ``lite_clk``  392.7 ps      387.8 to 398.4   231.7 ps      227.9 to 238.2
 ============  ============  ===============  ============  ===============
 
-Inside the block ``lite_clk`` reaches its registers 6.5 ps after ``clk`` at
-SS and 10.9 ps after at FF (over the flip-flops alone, as ``make targets``
-counts, 5.1 and 10.3 ps). The chip must balance each clock pin to the same
+Inside the block ``lite_clk`` reaches its registers 6.3 ps after ``clk`` at
+SS and 10.7 ps after at FF (over the flip-flops alone, as ``make targets``
+counts, 4.8 and 10.2 ps). The chip must balance each clock pin to the same
 source edge and leave this difference to the block.
 
 In scan shift both clocks run at 200 MHz from the tester, in phase.
@@ -205,15 +207,34 @@ The flow writes the order of the flops in each chain to
 the data inverts at every flop. ``make scan-sim`` shifts a pattern through
 every chain of the placed netlist.
 
-In mode ``shift`` the tester holds ``scan_en`` high and runs both clocks at
-200 MHz in phase. Every clock gate is then open through its test enable, and
-the SRAM chip enables are held low, so the SRAMs keep their contents. In mode
-``func`` ``scan_en`` must be low and ``scan_out`` has no meaning.
+In mode ``shift`` the tester runs both clocks at 200 MHz in phase and holds
+``scan_en`` high while the chains shift. Every clock gate is then open
+through its test enable, and the SRAM chip enables are held low, so the SRAMs
+keep their contents. The tester lowers ``scan_en`` for each capture cycle. In
+mode ``func`` ``scan_en`` must be low and ``scan_out`` has no meaning.
 
-``scan_en`` is held by case analysis in both modes, so neither the flow nor
-sign-off times it. It drives 7,940 scan-flop and clock-gate pins through a
-buffer tree of 256, 32 and 4 buffers. It must change only while both clocks
-are low and settle before the next rising edge.
+``scan_en`` drives the SE pins of 7,689 scan flops and 240 clock gates, and
+the SRAM chip-enable gates, through trunk repeaters and a buffer tree of 256,
+32 and 4 buffers. Mode ``shift`` gives it an input delay of 0 to 1,000 ps
+after the mean clock arrival at the registers, so sign-off times it at every
+SE pin at each corner. In run ``release-1.0.1`` (``make scan-en-timing``) it
+arrives at the SE pins within these times of a rising edge at the ``clk`` pin:
+
+======  ========  ========  ==================  ==================
+Corner  Earliest  Latest    Setup slack          Hold slack
+                            (SDC budget)         (SDC budget)
+======  ========  ========  ==================  ==================
+SS      203.6 ps  373.6 ps  +3,349 ps           +108.0 ps
+FF      123.1 ps  245.4 ps  +3,606 ps           +62.2 ps
+======  ========  ========  ==================  ==================
+
+Counted from the rising edge at the ``clk`` pin, with the SDC's derates and
+uncertainty, ``scan_en`` must be stable from 238 ps before to 252 ps after
+each edge (SS; 158 ps before to 142 ps after at FF). A change anywhere else
+in the 5 ns period reaches every SE pin in time for the next edge. The
+tester's budget of 0 to 1,000 ps after the mean register arrival (386 to
+1,386 ps after the edge at the pin at SS, 221 to 1,221 ps at FF) stays clear
+of that window.
 
 Power
 -----
@@ -231,38 +252,49 @@ supply there. The grid below M8 is derived in ``doc/plan.rst`` (Power grid).
 
 The static IR-drop limit is the specification's 3% per rail, measured from
 the feed points. ``rtu`` is the only level that the project signs off, and
-sign-off's ``ir`` check judges the drop. In runs closure-1 and closure-2
-sign-off stopped on the locked macro power of 0 mW for the 256x32 macros, and
-the same check with 0.001 mW for them read 1.63% (11.4 mV) on VDD and 1.46%
-(10.2 mV) on VSS in both (``runs/drop-map.png``, closure-2). Run first-pass, on the earlier grid and the earlier
-macro powers, read 9.89% on VSS and 5.83% on VDD.
+sign-off's ``ir`` check judges the drop on the locked limits. In run
+``release-1.0.1`` it read 1.62% (11.4 mV) on VDD at u_sorted1's SRAM clock
+buffer and 1.46% (10.2 mV) on VSS at u_arrival1's (``runs/drop-map.png``).
+Run first-pass, on the earlier grid and the earlier macro powers, read 9.89%
+on VSS and 5.83% on VDD.
 
-Power at TT over the sustained workload of the testbench is 63.3 mW, 38.2 mW
-of it in the SRAMs (closure-2, same configuration). It counts each SRAM's Liberty power, which
-charges 2.69 pJ a cycle at its clock pin (3.0 mW at 1.125 GHz), plus 1.0 mW
-for each 256x128 macro, so that a 256x128 macro counts the specification's
-4 mW and a 256x32 macro 3.0 mW, since its clock pin alone is over the
-specification's 1.5 mW. All SRAM power rests on the typical-only fakeram
+Power at TT over the sustained workload of the testbench is 63.3 mW in run
+``release-1.0.1`` (sign-off's power check on the locked limits):
+
+==============  =======
+Group           Power
+==============  =======
+SRAM macros     38.1 mW
+Clock network   7.9 mW
+Sequential      6.9 mW
+Combinational   10.3 mW
+Total           63.3 mW
+==============  =======
+
+The analysis counts each SRAM macro as follows. Both fakeram Liberty views
+charge 2.69 pJ a cycle at the clock pin, which is 3.0 mW at 1.125 GHz, and
+sign-off adds the locked limits' ``[power] macro_mw`` on top. A 256x128 macro
+is given 1.0 mW there, so it counts the specification's 4 mW. A 256x32 macro
+is not listed, so it counts its Liberty power alone, 3.0 mW, which is over
+the specification's 1.5 mW. All SRAM power rests on the typical-only fakeram
 views and is an estimate.
 
 Open items
 ----------
 
-* The block is not signed off. Sign-off of release 1.0 (run release-1.0,
-  ``runs/release-1.0.rst``) passes every check but power and ir, which stop
-  on the locked macro power of 0 mW for the 256x32 macros
-  (``signoff/pending``). Setup (+2.3 ps at SS) and hold (+5.3 ps at FF,
-  +8.5 ps at TT) are met after the ECO stage. The views of release 1.0 come
-  from that run's database.
-* Power and IR drop were judged in a scratch configuration (see Power),
-  because sign-off refuses the locked macro power of 0 mW.
+* Setup at SS is met by 2.3 ps after the ECO stage (run ``release-1.0.1``),
+  against 9.1 ps in run closure-2 with the earlier route schedule. The views
+  of release 1.0.1 come from that run's database.
+* About 12,500 of the 63,620 cells are hold buffers, in every copy of the
+  block.
 * The timing models carry no on-chip variation and no clock reconvergence
   credit. Against sign-off, the readback read input checks 11 to 33 ps
   optimistic and clock-to-output 8 to 70 ps pessimistic (closure-2,
   ``runs/views-readback.rst``). Chip timing that needs sign-off's figures
   should read ``rtu.v`` with the SPEF and the standalone SDC of the corner.
 * In OpenSTA, a clock gate whose test enable is held high passes no clock
-  edge, so flat timing of mode ``shift`` leaves the gated registers untimed.
-  Sign-off times them.
+  edge. The shift SDC leaves ``scan_en`` free, so flat timing of mode
+  ``shift`` times the gated registers, but a top that holds ``scan_en`` high
+  by case analysis would leave them untimed.
 * The FF parasitics equal the SS ones, because the extraction rules have one
   model.

@@ -29,3 +29,4 @@ closure-1,2026-12-22,177c178,signoff,-10.5,-22.1,-18.0,0,0,8222.6,make signoff: 
 closure-2-eco,2026-12-22,1b4d137,eco,9.1,0.0,4.7,,0,8241.6,make eco on closure-1's routed design at 14 threads: 7 resized for setup; 183 hold buffers; lite_clk chain one buffer shorter; 392 nets routed again; violations 2153 1482 1461 37 4 4 0; 2 h 6 min; 28.9 GB; 63620 cells
 closure-2,2026-12-22,647add8,signoff,9.1,0.0,4.7,0,0,8241.6,make signoff-record on the ECO's results: SIGNOFF OPEN (26 passed; power and ir stop on the locked 0 mW macro power; tool rows); hold +8.6 ps at TT; own checks pass in make signoff at 67e42d4 (that run failed slack only on the two stale pending rows); stand-in power 63.3 mW and IR 1.63% VDD 1.46% VSS; views read back PASS
 release-1.0,2026-12-22,4dfddb3,signoff,2.3,0.0,5.3,0,0,8241.6,clean clone (stages to final from 0db7a35 with equal hashes); route 62 min; ECO 40 min with the stepped route (2153 355 4 1 1 0); SIGNOFF OPEN (25 passed; power and ir tool rows); --release FAIL on the same two; stand-in 63.26 mW and IR 1.63% VDD 1.46% VSS; views read back PASS; whole run 2 h 37 min
+release-1.0.1,2026-12-22,94fea70,signoff,2.3,0.0,5.3,0,0,8241.6,clean clone beside the locked limits (stages to ECO from 30b5e9b with equal hashes); scan_en timed in shift (setup +3349 ps, hold +108/+62 ps against its budget at SS/FF); SIGNOFF PASS (28 passed); --release PASS; power 63.26 mW; IR 1.62% VDD 1.46% VSS; views read back PASS

@@ -6,10 +6,11 @@ rtu,cell_area_um2,8241.61
 rtu,core_area_um2,30000.7
 rtu,die_area_um2,30754.5
 rtu,excepted_endpoints,0
-rtu,exceptions,2
+rtu,exceptions,1
 rtu,hold_slack_ns,0.005293
 rtu,period_ns,0.889
+rtu,power_mw,63.2608
 rtu,setup_slack_ns,0.002289
 rtu,synth_cells,49502
-rtu,timed_endpoints,33496
+rtu,timed_endpoints,41435
 rtu,wire_length_um,345709

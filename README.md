@@ -11,47 +11,54 @@ copies on the die.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed design of run `release-1.0` (`make picture
+The picture is the routed design of run `release-1.0.1` (`make picture
 PICTURE_DB=build/rtu-eco/results/6_final.odb`), its cells in one colour per unit:
 the SRAM row along the south edge with the weight loader and sequencer
 (greens), the feature skew (orange), the accumulator pipeline (blue) and the
 drain (cyan) in its channels, and above it the MAC array (red), the ingest and
 sorter (purples) and the CSR block (pink). Wires are not drawn.
 `runs/drop-map.png` is the static drop of both rails in the same run, drawn by
-`make drop-map` (`scripts/drop_map.py`) from the voltage files of the
-stand-in ir run described under Status.
+`make drop-map` (`scripts/drop_map.py`) from sign-off's voltage files.
 
 ## Targets and results
 
-**Release 1.0** is commit 4dfddb3 and its run `release-1.0`
-(`runs/release-1.0.rst`): `make signoff` and `make views` from a clean
-checkout in a build folder of its own, started early in a working session
-(the clone ran synthesis to the final stage at 0db7a35 and was moved to
-4dfddb3, which changes only the ECO script, before its ECO stage; every
-earlier stage kept its hash). **The design is not signed off**: sign-off
-reads SIGNOFF OPEN, with power and ir open on `tool:` rows, and
-`signoff run --release` reads SIGNOFF FAIL on the same two. The figures
-below come from run `release-1.0` (rows in `runs/signoff.csv`), unless the
+**Release 1.0.1** is commit 94fea70 and its run `release-1.0.1`
+(`runs/release-1.0.1.rst`): `make signoff` and `make views` from a clean
+checkout beside the locked limits, in a build folder of its own, started
+early in a working session (the clone ran synthesis to the ECO stage at
+30b5e9b and was moved to 94fea70, which changes no input of a flow stage).
+**The design is signed off**: `make signoff` reads SIGNOFF PASS (28 checks
+passed, lock among them), and `signoff run --release` reads SIGNOFF PASS
+(29 passed, with the record check). The figures
+below come from run `release-1.0.1` (rows in `runs/signoff.csv`), unless the
 last column names another run. The table of runs is `runs/runs.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, WNS >= 0 | +2.3 ps (sign-off, routed; -10.5 ps before the ECO) | release-1.0 |
-| Hold, all corners | WNS >= 0 | +5.3 ps at FF, +8.5 ps at TT, +11.2 ps at SS (sign-off; -18.0 ps at FF before the ECO) | release-1.0 |
-| clk and lite_clk balance | within 30 ps (mean insertion of the flip-flops) | 4.8 ps at SS (flip-flop means 386 and 393 ps), 10.2 ps at FF (`make targets`) | release-1.0 |
-| Port registers against the mean clock arrival | 44.45 ps (5% of the period) | 33.6 ps at SS (sign-off's clocks check) | release-1.0 |
-| Clock slew at the registers | 60 ps at TT | 50.6 ps (sign-off's clocks check) | release-1.0 |
-| Slew, capacitance, fanout | Liberty limits | met; worst slew 271 ps against 320 (sign-off's electrical check) | release-1.0 |
-| Shard figure, 512 edges, 16 types | 6,048 cycles at two columns (locked goal) | 5,662 cycles | release-1.0 (bench `workload`) |
+| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, WNS >= 0 | +2.3 ps (sign-off, routed; -10.5 ps before the ECO) | release-1.0.1 |
+| Hold, all corners | WNS >= 0 | +5.3 ps at FF, +8.5 ps at TT, +11.2 ps at SS, in both modes (sign-off; -18.0 ps at FF before the ECO) | release-1.0.1 |
+| Scan shift, 200 MHz, `scan_en` timed | WNS >= 0 at SS and FF | setup +3,349 ps, hold +5.3 ps; `scan_en` at its 7,929 SE pins 203.6 to 373.6 ps after the `clk` pin edge at SS, 123.1 to 245.4 ps at FF (`make scan-en-timing`) | release-1.0.1 |
+| clk and lite_clk balance | within 30 ps (mean insertion of the flip-flops) | 4.8 ps at SS (flip-flop means 386 and 393 ps), 10.2 ps at FF (`make targets`) | release-1.0.1 |
+| Port registers against the mean clock arrival | 44.45 ps (5% of the period) | 33.6 ps at SS in `func` (sign-off's clocks check) | release-1.0.1 |
+| Clock slew at the registers | 60 ps at TT | 50.6 ps (sign-off's clocks check) | release-1.0.1 |
+| Slew, capacitance, fanout | Liberty limits | met; worst slew 271 ps against 320 (sign-off's electrical check) | release-1.0.1 |
+| Shard figure, 512 edges, 16 types | 6,048 cycles at two columns (locked goal) | 5,662 cycles | release-1.0.1 (bench `workload`) |
 | Columns | 4 planned, 2 allowed | 2 | synth-columns |
-| Instances | about 50,000 | 49,502 at synthesis, 63,620 routed: 45,797 logic, 12,500 hold buffers, 2,318 clock tree, 2,335 other repair, 364 port buffers, 306 scan enable tree | 63,620 in release-1.0; the split by kind is from closure-2 |
-| Outline | at most 1.4:1, from 56% utilization; 30,755 um2 (locked goal) | die 167.508 x 183.600 um (30,754.5 um2, 1.10:1) | release-1.0 |
-| Scan | 16 chains, no clk and lite_clk mixing | 15 chains of 506 or 507 clk flops, 1 of 97 lite_clk flops; shift simulation passes | release-1.0, `make scan-sim` |
-| SLVT share | at most 25% | 1.0% (623 of 63,561 cells) | release-1.0 |
-| Routing | signals M2 to M7, supply on M8 and M9 | 0 router violations; sign-off's drc and lvs pass | release-1.0 |
-| Static IR drop | 3% per rail | 1.63% on VDD, 1.46% on VSS (sign-off's ir check in a scratch configuration with 0.001 mW for each 256x32 macro, because sign-off refuses the locked 0 mW; `runs/drop-map.png`) | release-1.0 |
-| Power, sustained workload | | 63.3 mW at TT (same scratch configuration) | release-1.0 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (lock is not applicable in a clone without the locked folder beside it), among them slack (setup and hold at every corner in both modes), clocks, electrical, drc, lvs, equiv, rtl, gatesim, routing, coverage, mutants and goals; power and ir stop on the locked macro power of 0 mW (listed, `tool:`); `--release`: SIGNOFF FAIL on the same two | release-1.0 |
+| Instances | about 50,000 | 49,502 at synthesis, 63,620 routed: 45,797 logic, 12,500 hold buffers, 2,318 clock tree, 2,335 other repair, 364 port buffers, 306 scan enable tree | 63,620 in release-1.0.1; the split by kind is from closure-2 |
+| Outline | at most 1.4:1, from 56% utilization; 30,755 um2 (locked goal) | die 167.508 x 183.600 um (30,754.5 um2, 1.10:1) | release-1.0.1 |
+| Scan | 16 chains, no clk and lite_clk mixing | 15 chains of 506 or 507 clk flops, 1 of 97 lite_clk flops; shift simulation passes | release-1.0.1, `make scan-sim` |
+| SLVT share | at most 25% | 1.0% (623 of 63,561 cells) | release-1.0.1 |
+| Routing | signals M2 to M7, supply on M8 and M9 | 0 router violations; sign-off's drc and lvs pass | release-1.0.1 |
+| Static IR drop | 3% per rail | 1.62% on VDD, 1.46% on VSS (sign-off's ir check on the locked limits; `runs/drop-map.png`) | release-1.0.1 |
+| Power, sustained workload | | 63.3 mW at TT: SRAM macros 38.1, clock 7.9, sequential 6.9, combinational 10.3 mW (sign-off's power check on the locked limits) | release-1.0.1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, among them lock, slack (setup and hold at every corner in both modes), clocks, electrical, power, ir, drc, lvs, equiv, rtl, gatesim, routing, coverage, mutants and goals; `--release`: SIGNOFF PASS, 29 passed | release-1.0.1 |
+
+**Release 1.0** (commit 4dfddb3, run `release-1.0`, `runs/release-1.0.rst`)
+was the same layout and was not signed off: sign-off read SIGNOFF OPEN and
+`--release` SIGNOFF FAIL, because the locked limits then gave the 256x32
+macro a power of 0 mW, which sign-off refuses, so power and ir could not
+run. Its power and drop figures came from a scratch configuration with
+0.001 mW for that macro.
 
 Figures that depend on the SRAM views rest on the platform's typical-only
 fakeram timing and are estimates.
@@ -84,35 +91,29 @@ What is closed:
   buffers, one lite_clk chain buffer out, 392 nets routed again in 2 h 6 min),
   and sign-off's slack check passes in both modes at every corner.
 * From runs `closure-1` and `closure-2`: port skew, clock slew and electrical
-  slew, which failed in run `first-pass`, pass sign-off, and the clock
-  balance is 5.1 ps at SS and 10.3 ps at FF. Static IR drop passes in the
-  stand-in run below (9.89% and 5.83% in run `first-pass`).
+  slew, which failed in run `first-pass`, pass sign-off. In run
+  `release-1.0.1` the clock balance is 4.8 ps at SS and 10.2 ps at FF, and
+  static IR drop passes sign-off on the locked limits (9.89% and 5.83% in
+  run `first-pass`).
+* Mode `shift` times `scan_en` at every SE pin, against a tester budget of
+  0 to 1,000 ps (`doc/integration.rst`, Scan), with its own port budget in
+  `signoff/rtu.toml`.
 * The project's own checks, each seen to fail on a bad input: the floorplan
   check, the four-state reset check, the scan shift simulation, the stall
   check (`make stall-check`, which now also compares the STALL_COUNT register
-  at every clk edge) and the target check.
+  at every clk edge), the target check and the scan enable timing
+  (`make scan-en-timing`).
 * Hand-off views (`make views`, `make views-readback`), built from the signed
-  design of run `release-1.0` (`runs/release-1.0.rst`, Views).
+  design of run `release-1.0.1` (`runs/release-1.0.1.rst`, Views) and read
+  back at SS and FF without a failure.
 
-What is open (each with its figure and cause in `signoff/pending`):
+What is open:
 
-* Power and IR drop (`tool:` rows). The locked limits give the 256x32 macro
-  0 mW on top of its Liberty power, and sign-off (version 1.6d, tried again
-  in this run) stops on a macro power of 0 ("must be a macro of the layout,
-  with a power above zero"). In their place, the same command ran
-  `--only power,ir` on the same design from a scratch configuration that
-  gives that macro 0.001 mW: power 63.3 mW, drop 1.63% on VDD and 1.46% on
-  VSS, both checks passing. Sign-off's verdict can therefore not be PASS
-  while the locked value and the command disagree.
-* Release 1.0 is made (run `release-1.0`, 2 h 37 min from a clean clone;
-  the ECO's stepped detailed route took 33 min). Its views were built from
-  the released database and read back at SS and FF without a failure. The
-  estimate of 7.5 hours given in run closure-2 came from runs that shared
-  the machine.
+* `signoff/pending` is empty. The run takes about 2 h 40 min from a clean
+  checkout when it has the machine to itself (run `release-1.0.1`).
+* Setup at SS is met by 2.3 ps after the ECO stage.
 * Hold buffers are a fifth of the cells; 5,200 of their loads are scan
-  inputs behind chain hops with no logic.
-
-The design is not signed off.
+  inputs behind chain hops with no logic (run `closure-1`).
 
 ## Use
 
@@ -128,7 +129,7 @@ views.
 | `make place` | Synthesis, floorplan, scan swap, power grid and placement into `build/rtu` |
 | `make final` | The flow to the routed design and its GDS in `build/rtu/results` (detailed routing uses `ROUTE_CORES`, 14) |
 | `make eco` | The repair round on the routed design, on its extracted parasitics, into `build/rtu-eco`; sign-off reads its results |
-| `make signoff` | The whole flow with the ECO, then `signoff run signoff/rtu.toml`, the four-state check, the scan shift simulation, the stall check and the target check (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | The whole flow with the ECO, then `signoff run signoff/rtu.toml`, the four-state check, the scan shift simulation, the stall check, the target check and the scan enable timing (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make views`, `make views-readback` | Hand-off views in `build/views`, and their readback as a macro in an empty top |
 | `make picture`, `make drop-map` | The layout picture and the drop map of both rails, as in `runs/` |
 
