@@ -110,7 +110,9 @@ hold, ``func`` and ``shift``    +11.2     +8.5      +5.3
 
 Port skew 33.6 ps at SS in ``func`` against 44.45, clock slew 50.6 ps at TT
 against 60, worst slew 271 ps against 320, no pin over a capacitance limit.
-Lock passed 3 of 3 items. Drc and lvs pass with 0 router violations.
+Lock passed 3 of 3 items. Sign-off counted 41,435 timed endpoints and one
+exception (the case analysis of ``func``), against 33,496 and two in run
+release-1.0, when ``shift`` held ``scan_en`` too. Drc and lvs pass with 0 router violations.
 
 Power at TT over the sustained workload, on the locked limits: 63.26 mW
 (SRAM macros 38.15 mW, clock network 7.92 mW, sequential 6.93 mW,
