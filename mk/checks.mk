@@ -1,5 +1,5 @@
 # FOUR-STATE RESET CHECK
-.PHONY: xcheck xcheck-selftest scan-sim scan-sim-selftest stall-check stall-check-selftest
+.PHONY: xcheck xcheck-selftest scan-sim scan-sim-selftest stall-check stall-check-selftest count-cells count-cells-selftest
 
 xcheck:
 	scripts/xcheck.sh
@@ -23,3 +23,15 @@ stall-check:
 # Copies of rtl/ that skip one stall count or raise queue_empty once in mid-pass must fail
 stall-check-selftest:
 	scripts/stall_check.sh --selftest
+
+# CELLS BY KIND
+CELLS_DB ?= $(RESULTS)/4_1_cts.odb
+
+count-cells:
+	CELLS_DB=$(CELLS_DB) openroad -exit -no_splash -threads 1 scripts/count_cells.tcl
+
+# A file that is not a database must fail
+count-cells-selftest:
+	CELLS_DB=tests/cases/cells_not_a_database.odb openroad -exit -no_splash -threads 1 scripts/count_cells.tcl > $(WORK_HOME)/count_cells_selftest.log; \
+	status=$$?; cat $(WORK_HOME)/count_cells_selftest.log; \
+	test $$status -eq 1 && grep -q "^FAIL count_cells: .* is not a database" $(WORK_HOME)/count_cells_selftest.log
