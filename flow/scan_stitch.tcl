@@ -86,26 +86,143 @@ foreach inst [$block getInsts] {
   }
 }
 
-# order
-proc strip_order { flops } {
-  set by_x [lsort -integer -index 1 $flops]
-  set half [expr {[llength $by_x] / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set up [lsort -integer -index 2 [lrange $by_x $half end]]
-  set names {}
-  foreach entry [concat $down $up] {
-    lappend names [lindex $entry 0]
+# clock gates
+# The clock gate that drives each flop, through buffers if there are any.
+# Flops that no gate drives are binned by location instead, since the tree
+# builder clusters them by location.
+proc clock_gate { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    if { [$driver findITerm A] == "NULL" } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
   }
+  return ""
+}
+
+set free_bin [expr {10 * $micron}]
+set ::group_of {}
+foreach entry [concat $core_flops $lite_flops] {
+  lassign $entry name x y
+  set gate [clock_gate [$block findInst $name]]
+  if { $gate == "" } {
+    set gate "free [expr {$x / $free_bin}] [expr {$y / $free_bin}]"
+  }
+  dict set ::group_of $name $gate
+}
+
+# order
+# Consecutive flops of a chain share a clock gate wherever they can, because
+# a hop between two gates' subtrees sees their skew and takes hold buffers.
+# The groups are sorted west to east by their centres and the strips are cut
+# from that order by count, so a group is split only at a strip boundary.
+# Each strip runs down its west groups and back up its east groups, taken
+# by their northmost flops, so both ends are near the north edge where the
+# scan pins are.
+proc group_centres { flops } {
+  set members {}
+  foreach entry $flops {
+    dict lappend members [dict get $::group_of [lindex $entry 0]] $entry
+  }
+  set groups {}
+  dict for {gate entries} $members {
+    set sum_x 0
+    set top 0
+    foreach entry $entries {
+      incr sum_x [lindex $entry 1]
+      set top [expr {max($top, [lindex $entry 2])}]
+    }
+    lappend groups [list $gate [expr {$sum_x / [llength $entries]}] $top $entries]
+  }
+  return $groups
+}
+
+proc grouped_flops { flops } {
+  set ordered {}
+  foreach group [lsort -integer -index 1 [group_centres $flops]] {
+    lappend ordered {*}[lsort -integer -index 1 [lindex $group 3]]
+  }
+  return $ordered
+}
+
+# Within a group each flop is followed by the nearest one left, starting
+# next to where the chain stands.
+proc nearest_path { entries x y } {
+  set path {}
+  while { [llength $entries] > 0 } {
+    set best 0
+    set shortest -1
+    set index 0
+    foreach entry $entries {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if { $shortest < 0 || $distance < $shortest } {
+        set best $index
+        set shortest $distance
+      }
+      incr index
+    }
+    set entry [lindex $entries $best]
+    set entries [lreplace $entries $best $best]
+    lappend path [lindex $entry 0]
+    lassign $entry name x y
+  }
+  return [list $path $x $y]
+}
+
+proc strip_order { flops } {
+  set groups [lsort -integer -index 1 [group_centres $flops]]
+  set half [expr {[llength $flops] / 2}]
+  set down {}
+  set up {}
+  set taken 0
+  foreach group $groups {
+    if { $taken < $half } {
+      lappend down $group
+      incr taken [llength [lindex $group 3]]
+    } else {
+      lappend up $group
+    }
+  }
+  set down [lsort -integer -decreasing -index 2 $down]
+  set up [lsort -integer -index 2 $up]
+  set x [lindex $down 0 1]
+  set y [lindex $down 0 2]
+  set names {}
+  foreach group [lrange [concat $down $up] 0 end-1] {
+    lassign [nearest_path [lindex $group 3] $x $y] path x y
+    lappend names {*}$path
+  }
+
+  # the last group is walked from its north end and taken backwards
+  set last [lindex $up end]
+  if { $last == "" } {
+    set last [lindex $down end]
+  }
+  lassign [nearest_path [lindex $last 3] [lindex $last 1] [lindex $last 2]] path
+  lappend names {*}[lreverse $path]
   return $names
 }
 
 set chains {}
-set by_x [lsort -integer -index 1 $core_flops]
-set total [llength $by_x]
+set by_group [grouped_flops $core_flops]
+set total [llength $by_group]
 for {set strip 0} {$strip < $core_strips} {incr strip} {
   set first [expr {$strip * $total / $core_strips}]
   set last [expr {($strip + 1) * $total / $core_strips - 1}]
-  lappend chains [strip_order [lrange $by_x $first $last]]
+  lappend chains [strip_order [lrange $by_group $first $last]]
 }
 lappend chains [strip_order $lite_flops]
 
@@ -126,7 +243,8 @@ lappend input_order $lite_chain
 # stitching
 set listing [open $::env(SCAN_CHAIN_FILE) w]
 puts $listing "# chain port_in port_out clock length, then the flops from scan_in to scan_out"
-set ordered {}
+set all_crossings 0
+set all_hop_length 0
 for {set strip 0} {$strip < [llength $chains]} {incr strip} {
   set names [lindex $chains $strip]
   set chain [lindex $input_order $strip]
@@ -182,9 +300,27 @@ for {set strip 0} {$strip < [llength $chains]} {incr strip} {
   foreach name $names {
     puts $listing $name
   }
-  puts "Scan: chain $chain on $clock, [llength $names] flops"
+
+  # hops across gates
+  set crossings 0
+  set hop_length 0
+  for {set index 1} {$index < [llength $names]} {incr index} {
+    set from [lindex $names [expr {$index - 1}]]
+    set to [lindex $names $index]
+    if { [dict get $::group_of $from] != [dict get $::group_of $to] } {
+      incr crossings
+    }
+    lassign [[$block findInst $from] getLocation] from_x from_y
+    lassign [[$block findInst $to] getLocation] to_x to_y
+    incr hop_length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  }
+  incr all_crossings $crossings
+  incr all_hop_length $hop_length
+  puts [format "Scan: chain %d on %s, %d flops, %d hops across clock gates, hops %.0f um" \
+    $chain $clock [llength $names] $crossings [expr {double($hop_length) / $micron}]]
 }
 close $listing
+puts [format "Scan: %d hops across clock gates in all, hops %.0f um" $all_crossings [expr {double($all_hop_length) / $micron}]]
 
 # PORT BUFFERS
 # buffer_ports skips inputs under case analysis and inputs that drove
