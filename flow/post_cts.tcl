@@ -41,13 +41,34 @@ foreach clock {clk lite_clk} {
 # around it. Fed from the leaf itself, as in run first-pass, it was clocked a
 # buffer later than the flops that launch its address and data, and those
 # inputs missed hold at FF after routing.
+#
+# The leaf balancing above has already put delay buffers in front of early
+# leaves, and their nets are not the builder's leaves. A register behind one
+# counts from the builder's leaf net above it, or the SRAM nearest to it is
+# fed one buffer lower than meant (6 of the 10 SRAMs in run closure-1).
+proc builder_leaf { net } {
+  while { $net != "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![string match clock_delay_* [$driver getName]] } {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set leaves {}
 set seen {}
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
   }
-  set net [[$inst findITerm CLK] getNet]
+  set net [builder_leaf [[$inst findITerm CLK] getNet]]
   if { $net == "NULL" || [dict exists $seen [$net getName]] } {
     continue
   }
