@@ -251,7 +251,17 @@ read_sdc $::env(RTU_SDC_FILE)
 estimate_parasitics -placement
 report_tree_summary "tree built"
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# HOLD CELLS
+# The platform bars every *xp* cell, and with it the HB delay cells, so the
+# hold repair strings BUFx2 cells. The HB cells are let in for this repair
+# alone, where one of them gives two to three times the delay of a BUFx2
+# for 1.4 times its area at FF.
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 
