@@ -218,9 +218,12 @@ started with the sizes that it sampled.
 The two modes are ``func`` and ``shift``. In ``shift``, both clocks run at 200 MHz
 from the tester, in phase, ``scan_en`` is high, and every clock gate is open
 through its test enable. There are 16 chains, and no chain mixes ``clk`` and
-``lite_clk`` flops. Resets are synchronous, so every flop is a scan flop with no
-reset bypass. Mode ``func`` holds ``scan_en`` low by case analysis, and the
-flow times only that mode, so timing repair does not buffer it: the
+``lite_clk`` flops. Each chain follows the register groups of the clock gates,
+so that consecutive flops share a gate wherever the placement allows, because a
+hop from one gate's subtree to another's has no logic and takes hold buffers
+(``runs/hold-tree.rst``). Resets are synchronous, so every flop is a scan flop
+with no reset bypass. Mode ``func`` holds ``scan_en`` low by case analysis, and
+the flow times only that mode, so timing repair does not buffer it: the
 stitching hook (``flow/scan_stitch.tcl``) drives its 7,940 scan-flop and
 clock-gate pins through a buffer tree of 256, 32 and 4 buffers, built by
 halving the loads' box along its longer side. Mode ``shift`` leaves
@@ -259,6 +262,11 @@ stage buffers every register whose edge on the routed wire is over 75 ps at
 SS and at least 30 ps slower than at its driver, which only a long wire
 causes. The flow has no TT corner, and at SS the cells' own edges pass 60 ps
 on many short nets.
+
+The hold repair after the tree may use the HB delay cells, which the
+platform's bar on ``*xp*`` cells keeps out of every other step. One
+HB4xp67 gives about 2.7 times the delay of a BUFx2 at FF for 1.4 times its
+area, so a path that needs more than one BUFx2 takes a single cell.
 
 Port timing
 -----------
