@@ -56,6 +56,18 @@ if { $cells == 0 } {
 set share [expr {100.0 * $slvt / $cells}]
 report_target "SLVT share" [format "%.1f%% (%d of %d cells)" $share $slvt $cells] "25%" [expr {$share <= 25.0}]
 
+# HOLD BUFFERS
+# Every copy of the block carries them, and they toggle with the flop ahead
+# of them, so they are held to 5,000 (12,500 in release 1.0.1). The repair
+# names them hold<n>, and the ECO stage's own mending hold_mend_<n>.
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if { [regexp {(^|/)(hold[0-9]+|hold_mend_)} [$inst getName]] } {
+    incr hold_buffers
+  }
+}
+report_target "hold buffers" "$hold_buffers of $cells cells" "5000" [expr {$hold_buffers <= 5000}]
+
 # CLOCK BALANCE
 # The CSR crossing paths run between flip-flops of the two clocks and have
 # only the difference of the two trees as margin, so the mean insertion
