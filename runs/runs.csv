@@ -35,3 +35,4 @@ hold-tree-chains,2026-12-22,9fc3df7,cts,10.1,0.0,11.0,,,7752.9,chains along the 
 hold-tree-sram,2026-12-22,2bcf2f8,cts,10.1,0.0,11.7,,,7679.4,SRAM clocks fed from above the builder's leaf: 2828 hold endpoints; 4963 hold buffers (296 on SRAM inputs); 56034 cells
 hold-tree-hb,2026-12-22,c6f6c2a,cts,9.8,0.0,14.7,,,7621.2,HB cells in the hold repair (HB4xp67_ASAP7_75t_R): 2975 hold buffers, none driving another; RSZ-0064 on a few endpoints; 54046 cells
 hold-tree-hb-grt,2026-12-22,c6f6c2a,global route,9.3,0.0,14.6,0,,7632.4,0 overflow; repair found 103 hold endpoints and added 115 BUFx2; 3087 hold buffers by name (12317 in closure-1-grt); 54186 cells
+hold-route,2026-12-22,152d121,signoff,6.7,0.0,6.3,0,0,7641.2,route of run hold-tree at 10 threads beside the release run; ECO 79 hold buffers; 3166 hold buffers routed (12500 in release-1.0.1); 54267 cells; 62.37 mW; sign-off 28 passed and record failed (cell area against release-1.0.1); not a release run

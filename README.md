@@ -112,8 +112,16 @@ What is open:
 * `signoff/pending` is empty. The run takes about 2 h 40 min from a clean
   checkout when it has the machine to itself (run `release-1.0.1`).
 * Setup at SS is met by 2.3 ps after the ECO stage.
-* Hold buffers are a fifth of the cells; 5,200 of their loads are scan
-  inputs behind chain hops with no logic (run `closure-1`).
+* Hold buffers are a fifth of the cells of release 1.0.1 (12,500). The flow
+  on this branch after the release orders the scan chains along the clock
+  gates' register groups, feeds the SRAM clocks from above the balancing
+  buffers and lets the hold repair after the tree use the HB delay cells
+  (`runs/hold-tree.rst`). Run `hold-route` took it through routing and
+  sign-off: 3,166 hold buffers and 54,267 cells, setup +6.7 ps and hold
+  +6.3 ps, power 62.37 mW, every sign-off check passing but record, which
+  holds the figures of release 1.0.1 (`runs/hold-route.rst`). It is not a
+  release run, and the figures above stay those of release 1.0.1 until a
+  clean checkout signs the new flow off.
 
 ## Use
 
