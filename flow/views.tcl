@@ -239,9 +239,8 @@ close $stream
 # helper. Here the arrivals of that register at this corner, late and
 # early with the derates as sign-off times them, are added into each
 # budget, so the files need nothing but the netlist and the SPEF. Both
-# modes take the arrivals of the functional mode: the trees are the same,
-# and with scan_en held at 1 OpenSTA passes no edge through the clock
-# gates, which would leave the gated registers out of the mean.
+# modes take the arrivals of the functional mode, since the trees are the
+# same.
 foreach line $drivers {
   eval $line
 }

@@ -141,8 +141,8 @@ the reference register's arrival added (at SS, -max 1,413.3 ps and -min
 Not done in this run
 --------------------
 
-* The comment in ``flow/views.tcl`` (Standalone SDC) still gives ``scan_en``
-  held at 1 in shift as a reason to take the functional mode's arrivals for
-  both modes. The reason is out of date, and the choice stands, since the
-  trees are the same.
+* The comment in ``flow/views.tcl`` (Standalone SDC) gave ``scan_en`` held
+  at 1 in shift as a reason to take the functional mode's arrivals for both
+  modes. The reason was out of date and the comment was corrected after the
+  release (comment only); the choice stands, since the trees are the same.
 * The hold buffers (about 12,500) were not reduced.
