@@ -268,6 +268,26 @@ platform's bar on ``*xp*`` cells keeps out of every other step. One
 HB4xp67 gives about 2.7 times the delay of a BUFx2 at FF for 1.4 times its
 area, so a path that needs more than one BUFx2 takes a single cell.
 
+The SRAM clock pins are not given to the tree builder. After the tree each
+one hangs on the register tree's leaf beside it, and where the leaf
+balancing has put a delay buffer on that leaf, above that buffer
+(``flow/post_cts.tcl``), so an SRAM is not clocked later than the leaf's
+own flops. The SRAM tree and the gated trees still part at the ``clk``
+port, so paths into an SRAM get no reconvergence credit.
+
+Depth. The timer removes reconvergence pessimism, so the 5% on-chip
+variation counts only on the branches below a pair's common point. For a
+scan hop or a register path between two clock gates' subtrees that part
+high in the tree, that was about 7 ps at FF in run hold-tree
+(``runs/hold-tree.rst``), more than such a path can spare under the repair's
+15 ps margin. Inside one gate's subtree the common point is the gate's own
+leaf net or the buffer above it, and the same paths mostly pass. Ordering
+the chains along the gates' groups took the hops that cross a gate from
+5,067 to 291, and the hold buffers after the tree from 10,800 to 2,975 with
+the other two changes. The tree's depth of 9 to 13 buffers is therefore
+kept: a shallower tree would shorten the shared part as much as the parted
+part, and would not move the pairs that now share their gate.
+
 Port timing
 -----------
 
