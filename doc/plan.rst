@@ -285,8 +285,9 @@ leaf net or the buffer above it, and the same paths mostly pass. Ordering
 the chains along the gates' groups took the hops that cross a gate from
 5,067 to 291, and the hold buffers after the tree from 10,800 to 2,975 with
 the other two changes. The tree's depth of 9 to 13 buffers is therefore
-kept: a shallower tree would shorten the shared part as much as the parted
-part, and would not move the pairs that now share their gate.
+kept: a shallower tree would cut the derate only on pairs that part high in
+the tree, which are now few, and would not move the pairs that share their
+gate.
 
 Port timing
 -----------
