@@ -5,9 +5,12 @@ The ``rtu`` macro is placed 32 times on the die. Each copy works on its own
 graph shard and has no connection to the others. These notes give what the
 chip must provide around each copy and what it can expect at the pins.
 
-Figures marked *release-1.0.1* come from the routed database of release
-1.0.1 (the ECO stage's results, ``runs/release-1.0.1.rst``), which sign-off
-passes, and its sign-off report. Those marked *closure-2* come from run
+Figures marked *release-1.1* come from the routed database of release 1.1
+(the ECO stage's results, ``runs/release-1.1.rst``), which sign-off passes,
+and its sign-off report. The views of release 1.1 come from the same
+database. Those marked *release-1.0.1* come from release 1.0.1
+(``runs/release-1.0.1.rst``), the earlier layout with the same RTL, ports and
+constraints. Those marked *closure-2* come from run
 ``closure-2`` (``runs/closure-2.rst``), those marked *closure-1* from run
 ``closure-1``, the same design before the ECO, and those marked
 *first-pass* from run ``first-pass``.
@@ -115,13 +118,14 @@ Group               Edge   Layer  Pins   Clock     Input delay  Output delay
 
 The delays are the time used outside the block in mode ``func``. Each counts
 from the mean clock arrival at the block's registers, not from the clock pin
-(release-1.0.1):
+(release-1.1; 386 and 221 ps for ``clk``, 393 and 232 ps for ``lite_clk``
+in release-1.0.1):
 
 ============  ======  ======
 Clock         SS      FF
 ============  ======  ======
-``clk``       386 ps  221 ps
-``lite_clk``  393 ps  232 ps
+``clk``       391 ps  224 ps
+``lite_clk``  392 ps  231 ps
 ============  ======  ======
 
 An input launched by the neighbour's register on the same clock edge must
@@ -150,18 +154,23 @@ so a larger skew can break hold on the CSR paths inside the block, where chip
 timing with the Liberty model cannot see it.
 
 Insertion delays from the clock pin to the registers, on the extracted
-design (release-1.0.1, final report of the ECO stage):
+design (release-1.1, final report of the ECO stage):
 
 ============  ============  ===============  ============  ===============
 Clock         SS, mean      SS, min to max   FF, mean      FF, min to max
 ============  ============  ===============  ============  ===============
-``clk``       386.4 ps      363.0 to 429.1   221.0 ps      206.7 to 262.9
-``lite_clk``  392.7 ps      387.8 to 398.4   231.7 ps      227.9 to 238.2
+``clk``       390.7 ps      361.7 to 420.9   224.0 ps      205.9 to 242.7
+``lite_clk``  391.8 ps      386.8 to 397.8   231.1 ps      227.5 to 237.8
 ============  ============  ===============  ============  ===============
 
-Inside the block ``lite_clk`` reaches its registers 6.3 ps after ``clk`` at
-SS and 10.7 ps after at FF (over the flip-flops alone, as ``make targets``
-counts, 4.8 and 10.2 ps). The chip must balance each clock pin to the same
+Release 1.0.1 had a mean of 386.4 ps at SS and 221.0 ps at FF for ``clk``
+(363.0 to 429.1 and 206.7 to 262.9 ps), and 392.7 and 231.7 ps for
+``lite_clk``. A chip that balanced its tree to release 1.0.1 must move the
+``clk`` pin 4.3 ps earlier at SS and 3.0 ps earlier at FF for release 1.1.
+
+Inside the block ``lite_clk`` reaches its registers 1.1 ps after ``clk`` at
+SS and 7.1 ps after at FF (over the flip-flops alone, as ``make targets``
+counts, 0.7 and 6.3 ps). The chip must balance each clock pin to the same
 source edge and leave this difference to the block.
 
 In scan shift both clocks run at 200 MHz from the tester, in phase.
@@ -202,6 +211,11 @@ Chains        Clock     Flops in each
 15            lite_clk  97
 ============  ========  ====================
 
+The lengths are those of release 1.0.1. In release 1.1 each chain follows the
+clock gates' register groups, so its order differs: 291 of the hops between
+consecutive flops cross from one gate's group to another's, against 5,067
+(release-1.1, ``Scan:`` lines of the placement log).
+
 The flow writes the order of the flops in each chain to
 ``build/rtu/scan_chains.txt``. The scan flop has only an inverting output, so
 the data inverts at every flop. ``make scan-sim`` shifts a pattern through
@@ -217,23 +231,23 @@ mode ``func`` ``scan_en`` must be low and ``scan_out`` has no meaning.
 the SRAM chip-enable gates, through trunk repeaters and a buffer tree of 256,
 32 and 4 buffers. Mode ``shift`` gives it an input delay of 0 to 1,000 ps
 after the mean clock arrival at the registers, so sign-off times it at every
-SE pin at each corner. In run ``release-1.0.1`` (``make scan-en-timing``) it
+SE pin at each corner. In run ``release-1.1`` (``make scan-en-timing``) it
 arrives at the SE pins within these times of a rising edge at the ``clk`` pin:
 
 ======  ========  ========  ==================  ==================
 Corner  Earliest  Latest    Setup slack          Hold slack
                             (SDC budget)         (SDC budget)
 ======  ========  ========  ==================  ==================
-SS      203.6 ps  373.6 ps  +3,349 ps           +108.0 ps
-FF      123.1 ps  245.4 ps  +3,606 ps           +62.2 ps
+SS      204.6 ps  373.9 ps  +3,328 ps           +116.3 ps
+FF      122.8 ps  241.7 ps  +3,595 ps           +62.8 ps
 ======  ========  ========  ==================  ==================
 
 Counted from the rising edge at the ``clk`` pin, with the SDC's derates and
-uncertainty, ``scan_en`` must be stable from 238 ps before to 252 ps after
-each edge (SS; 158 ps before to 142 ps after at FF). A change anywhere else
+uncertainty, ``scan_en`` must be stable from 254 ps before to 247 ps after
+each edge (SS; 166 ps before to 131 ps after at FF). A change anywhere else
 in the 5 ns period reaches every SE pin in time for the next edge. The
-tester's budget of 0 to 1,000 ps after the mean register arrival (386 to
-1,386 ps after the edge at the pin at SS, 221 to 1,221 ps at FF) stays clear
+tester's budget of 0 to 1,000 ps after the mean register arrival (391 to
+1,391 ps after the edge at the pin at SS, 224 to 1,224 ps at FF) stays clear
 of that window.
 
 Power
@@ -253,23 +267,25 @@ supply there. The grid below M8 is derived in ``doc/plan.rst`` (Power grid).
 The static IR-drop limit is the specification's 3% per rail, measured from
 the feed points. ``rtu`` is the only level that the project signs off, and
 sign-off's ``ir`` check judges the drop on the locked limits. In run
-``release-1.0.1`` it read 1.62% (11.4 mV) on VDD at u_sorted1's SRAM clock
-buffer and 1.46% (10.2 mV) on VSS at u_arrival1's (``runs/drop-map.png``).
+``release-1.1`` it read 1.67% (11.7 mV) on VDD at u_arrival1's SRAM clock
+buffer and 1.48% (10.4 mV) on VSS at u_sorted1's (``runs/drop-map.png``);
+release 1.0.1 read 1.62% and 1.46%.
 Run first-pass, on the earlier grid and the earlier macro powers, read 9.89%
 on VSS and 5.83% on VDD.
 
-Power at TT over the sustained workload of the testbench is 63.3 mW in run
-``release-1.0.1`` (sign-off's power check on the locked limits):
+Power at TT over the sustained workload of the testbench is 62.4 mW in run
+``release-1.1`` (sign-off's power check on the locked limits), against
+63.3 mW in release 1.0.1:
 
-==============  =======
-Group           Power
-==============  =======
-SRAM macros     38.1 mW
-Clock network   7.9 mW
-Sequential      6.9 mW
-Combinational   10.3 mW
-Total           63.3 mW
-==============  =======
+==============  ===========  =============
+Group           release-1.1  release-1.0.1
+==============  ===========  =============
+SRAM macros     38.1 mW      38.1 mW
+Clock network   7.7 mW       7.9 mW
+Sequential      7.0 mW       6.9 mW
+Combinational   9.5 mW       10.3 mW
+Total           62.4 mW      63.3 mW
+==============  ===========  =============
 
 The analysis counts each SRAM macro as follows. Both fakeram Liberty views
 charge 2.69 pJ a cycle at the clock pin, which is 3.0 mW at 1.125 GHz, and
@@ -282,14 +298,15 @@ views and is an estimate.
 Open items
 ----------
 
-* Setup at SS is met by 2.3 ps after the ECO stage (run ``release-1.0.1``),
-  against 9.1 ps in run closure-2 with the earlier route schedule. The views
-  of release 1.0.1 come from that run's database.
-* About 12,500 of the 63,620 cells are hold buffers, in every copy of the
-  block.
+* Setup at SS is met by 6.7 ps and hold at FF by 6.3 ps after the ECO
+  stage (run ``release-1.1``).
+* 3,166 of the 54,267 cells are hold buffers, in every copy of the block
+  (12,500 of 63,620 in release 1.0.1). About 1,200 of them stand on scan
+  hops.
 * The timing models carry no on-chip variation and no clock reconvergence
-  credit. Against sign-off, the readback read input checks 11 to 33 ps
-  optimistic and clock-to-output 8 to 70 ps pessimistic (closure-2,
+  credit. Against sign-off, the readback read input checks 12 to 31 ps
+  optimistic and clock-to-output 8 to 70 ps pessimistic (release-1.1,
+  ``make views-readback`` at SS and FF; closure-2 read 11 to 33 and 8 to 70,
   ``runs/views-readback.rst``). Chip timing that needs sign-off's figures
   should read ``rtu.v`` with the SPEF and the standalone SDC of the corner.
 * In OpenSTA, a clock gate whose test enable is held high passes no clock

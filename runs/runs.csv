@@ -29,10 +29,11 @@ closure-1,2026-12-22,177c178,signoff,-10.5,-22.1,-18.0,0,0,8222.6,make signoff: 
 closure-2-eco,2026-12-22,1b4d137,eco,9.1,0.0,4.7,,0,8241.6,make eco on closure-1's routed design at 14 threads: 7 resized for setup; 183 hold buffers; lite_clk chain one buffer shorter; 392 nets routed again; violations 2153 1482 1461 37 4 4 0; 2 h 6 min; 28.9 GB; 63620 cells
 closure-2,2026-12-22,647add8,signoff,9.1,0.0,4.7,0,0,8241.6,make signoff-record on the ECO's results: SIGNOFF OPEN (26 passed; power and ir stop on the locked 0 mW macro power; tool rows); hold +8.6 ps at TT; own checks pass in make signoff at 67e42d4 (that run failed slack only on the two stale pending rows); stand-in power 63.3 mW and IR 1.63% VDD 1.46% VSS; views read back PASS
 release-1.0,2026-12-22,4dfddb3,signoff,2.3,0.0,5.3,0,0,8241.6,clean clone (stages to final from 0db7a35 with equal hashes); route 62 min; ECO 40 min with the stepped route (2153 355 4 1 1 0); SIGNOFF OPEN (25 passed; power and ir tool rows); --release FAIL on the same two; stand-in 63.26 mW and IR 1.63% VDD 1.46% VSS; views read back PASS; whole run 2 h 37 min
-release-1.0.1,2026-12-22,94fea70,signoff,2.3,0.0,5.3,0,0,8241.6,clean clone beside the locked limits (stages to ECO from 30b5e9b with equal hashes); scan_en timed in shift (setup +3349 ps, hold +108/+62 ps against its budget at SS/FF); SIGNOFF PASS (28 passed); --release PASS; power 63.26 mW; IR 1.62% VDD 1.46% VSS; views read back PASS
+release-1.0.1,2026-12-22,94fea70,signoff,2.3,0.0,5.3,0,0,8241.6,"clean clone beside the locked limits (stages to ECO from 30b5e9b with equal hashes); scan_en timed in shift (setup +3349 ps, hold +108/+62 ps against its budget at SS/FF); SIGNOFF PASS (28 passed); --release PASS; power 63.26 mW; IR 1.62% VDD 1.46% VSS; views read back PASS"
 hold-tree-base,2026-12-22,8d8e824,cts,10.0,0.0,11.2,,,8107.2,closure-1's tree stage again at 4 threads: 7258 hold endpoints; RSZ-0032 6100 but 10800 hold buffers by name (all BUFx2_ASAP7_75t_R; 5038 drive SI and 3008 another hold buffer); 61880 cells
 hold-tree-chains,2026-12-22,9fc3df7,cts,10.1,0.0,11.0,,,7752.9,chains along the clock gates' register groups: 291 hops across gates (5067 before); 3087 hold endpoints; 5971 hold buffers (1193 on SI); scan-sim and check-floorplan passed; 57042 cells
 hold-tree-sram,2026-12-22,2bcf2f8,cts,10.1,0.0,11.7,,,7679.4,SRAM clocks fed from above the builder's leaf: 2828 hold endpoints; 4963 hold buffers (296 on SRAM inputs); 56034 cells
-hold-tree-hb,2026-12-22,c6f6c2a,cts,9.8,0.0,14.7,,,7621.2,HB cells in the hold repair (HB4xp67_ASAP7_75t_R): 2975 hold buffers, none driving another; RSZ-0064 on a few endpoints; 54046 cells
+hold-tree-hb,2026-12-22,c6f6c2a,cts,9.8,0.0,14.7,,,7621.2,"HB cells in the hold repair (HB4xp67_ASAP7_75t_R): 2975 hold buffers, none driving another; RSZ-0064 on a few endpoints; 54046 cells"
 hold-tree-hb-grt,2026-12-22,c6f6c2a,global route,9.3,0.0,14.6,0,,7632.4,0 overflow; repair found 103 hold endpoints and added 115 BUFx2; 3087 hold buffers by name (12317 in closure-1-grt); 54186 cells
 hold-route,2026-12-22,152d121,signoff,6.7,0.0,6.3,0,0,7641.2,route of run hold-tree at 10 threads beside the release run; ECO 79 hold buffers; 3166 hold buffers routed (12500 in release-1.0.1); 54267 cells; 62.37 mW; sign-off 28 passed and record failed (cell area against release-1.0.1); not a release run
+release-1.1,2026-12-23,69e5fb5,signoff,6.7,0.0,6.3,0,0,7641.2,clean clone beside the locked limits at 14/8 threads alone on the machine; same counts as hold-route at every stage; 3166 hold buffers (12500 in release-1.0.1); 54267 cells; SIGNOFF PASS (28 passed); --release PASS (29); power 62.37 mW; IR 1.67% VDD 1.48% VSS; views read back PASS; 2 h 13 min
