@@ -157,18 +157,28 @@ combinational                   10.26            9.45             -0.81
 ==============================  ===============  ===============  =========
 
 Over the 32 copies on the die this is about 19,200 um2 of cells and
-28.4 mW less (32 times the figures above, not a run of the die). The
-sequential group grew by 0.11 mW. Its cause was not traced. A likely one is
-the longer scan hop wire (26.2 mm placed, against 15.8 mm with the
-chains of release 1.0.1, run hold-tree), which each flop's QN drives and which switches
-with the flop in mode ``func``; this was not measured.
+28.4 mW less (32 times the figures above, not a run of the die).
+
+The sequential group grew by 0.11 mW. Sign-off's power file of each instance (``power/instances.tsv``)
+puts it all in the flip-flops' switching power, the power of the nets they
+drive: +0.118 mW over the same 7,689 flops, with their internal power
+unchanged (-0.006 mW). The scan chains now run 26.2 mm of placed hop wire
+against 15.8 mm with the chains of release 1.0.1 (run hold-tree), and each
+hop switches with its flop in mode ``func``. The wire capacitance of those
+nets was not summed, so this cause is likely but not measured.
 
 Static drop on VDD is 1.67% (11.7 mV) at u_arrival1's SRAM clock buffer,
 against 1.62% at u_sorted1's in release 1.0.1, both in the channel between
 those two macros' columns. On VSS it is 1.48% (10.4 mV) at u_sorted1's
 (1.46% at u_arrival1's before). Both pass the 3% limit
-(``runs/drop-map.png``, drawn from this run's voltage files). The rise of
-0.3 mV on VDD was not traced further.
+(``runs/drop-map.png``, drawn from this run's voltage files). From sign-off's
+VDD voltage and power files of both runs: at the 52,320 instances that stand
+at the same place in both, the voltage moved by -2.8 to +3.9 mV, 0.05 mV
+higher on average. At u_arrival1's clock buffer it fell by 1.6 mV, although
+the power of the cells within 15 um of it fell from 0.51 to 0.42 mW and that
+of the channel between the two macro columns (x 50 to 70 um, y 0 to 90 um)
+from 7.43 to 7.17 mW. The worst point moved 9 um west and lost 0.3 mV; why
+that point lost voltage while the current around it fell was not found.
 
 Own checks in the same ``make signoff``: XCHECK PASS, SCAN PASS (16 chains
 shifted), STALLCHECK PASS, the floorplan check, the targets at both corners
@@ -232,7 +242,8 @@ Not done in this run
 * The SRAMs still hang on the register tree, and the 15 ps margin of the
   repairs was kept, so about 1,200 of the hold buffers stand on scan hops.
   No correlation by class of endpoint was taken on the routed design.
-* The causes of the 0.11 mW rise in sequential power and of the 0.3 mV rise
-  in the VDD drop were not traced.
+* The wire capacitance behind the 0.11 mW rise in sequential power was not
+  summed, and the cause of the 0.3 mV rise in the worst VDD drop was not
+  found.
 * The FF parasitics equal the SS ones, because the extraction rules have one
   model.

@@ -133,8 +133,10 @@ What is open:
   by class of endpoint, which was not run. The SRAMs still hang on the
   register tree.
 * In release 1.1 the static drop on VDD is 1.67%, against 1.62% in release
-  1.0.1 (limit 3%), and sequential power is 0.11 mW higher; neither cause
-  was traced (`runs/release-1.1.rst`).
+  1.0.1 (limit 3%): the worst point moved 9 um and lost 0.3 mV while the
+  power around it fell, for a cause not found. Sequential power is 0.11 mW
+  higher, all of it the flip-flops' switching power, likely the longer scan
+  hop wires (`runs/release-1.1.rst`).
 
 ## Use
 
