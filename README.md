@@ -128,10 +128,14 @@ What is open:
   a clean checkout when it has the machine to itself (run `release-1.1`).
 * Setup at SS is met by 6.7 ps after the ECO stage, hold at FF by 6.3 ps.
 * About 1,200 of the remaining hold buffers stand on scan hops, most of them
-  inside one clock gate's group, under the repairs' 15 ps margin. Whether
-  that margin is needed there would take a correlation of the routed design
-  by class of endpoint, which was not run. The SRAMs still hang on the
-  register tree.
+  inside one clock gate's group, under the repairs' 15 ps margin. By class
+  of endpoint, routing moves the hold slack of such hops by -2.9 ps at the
+  5th percentile and that of SRAM inputs by -16.7 ps (`runs/hold-by-class.rst`),
+  so the one margin is too large on the first and too small on the second.
+  The flow's repair has no margin by class. A margin of 8 ps on every
+  endpoint left 1,877 hold buffers at global route against 3,087 (run
+  margin-8); it was not taken through routing for a release. The SRAMs
+  still hang on the register tree.
 * In release 1.1 the static drop on VDD is 1.67%, against 1.62% in release
   1.0.1 (limit 3%): the worst point moved 9 um and lost 0.3 mV while the
   power around it fell, for a cause not found. Sequential power is 0.11 mW
@@ -154,6 +158,7 @@ views.
 | `make eco` | The repair round on the routed design, on its extracted parasitics, into `build/rtu-eco`; sign-off reads its results |
 | `make signoff` | The whole flow with the ECO, then `signoff run signoff/rtu.toml`, the four-state check, the scan shift simulation, the stall check, the target check and the scan enable timing (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make views`, `make views-readback` | Hand-off views in `build/views`, and their readback as a macro in an empty top |
+| `make hold-by-class` | Hold slack at FF of every endpoint at global route and after routing, by class of endpoint (`runs/hold-by-class.rst`) |
 | `make count-cells` | Cells by kind and hold buffers by load, on `CELLS_DB` (the tree stage's database unless given) |
 | `make picture`, `make drop-map` | The layout picture and the drop map of both rails, as in `runs/` |
 
