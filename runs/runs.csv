@@ -37,5 +37,6 @@ hold-tree-hb,2026-12-22,c6f6c2a,cts,9.8,0.0,14.7,,,7621.2,"HB cells in the hold 
 hold-tree-hb-grt,2026-12-22,c6f6c2a,global route,9.3,0.0,14.6,0,,7632.4,0 overflow; repair found 103 hold endpoints and added 115 BUFx2; 3087 hold buffers by name (12317 in closure-1-grt); 54186 cells
 hold-route,2026-12-22,152d121,signoff,6.7,0.0,6.3,0,0,7641.2,route of run hold-tree at 10 threads beside the release run; ECO 79 hold buffers; 3166 hold buffers routed (12500 in release-1.0.1); 54267 cells; 62.37 mW; sign-off 28 passed and record failed (cell area against release-1.0.1); not a release run
 release-1.1,2026-12-23,69e5fb5,signoff,6.7,0.0,6.3,0,0,7641.2,clean clone beside the locked limits at 14/8 threads alone on the machine; same counts as hold-route at every stage; 3166 hold buffers (12500 in release-1.0.1); 54267 cells; SIGNOFF PASS (28 passed); --release PASS (29); power 62.37 mW; IR 1.67% VDD 1.48% VSS; views read back PASS; 2 h 13 min
+hold-by-class,2026-12-23,650bdc7,global route,,,,,,,make hold-by-class on the databases of release-1.1 (69e5fb5): hold at FF of every endpoint at global route (estimate) and routed (extracted) by class; scan hops below one gate move -0.8 ps mean and -2.9 ps at p5; SRAM inputs -9.1 mean and -16.7 at p5
 margin-8-cts,2026-12-23,1853bac-dirty,cts,9.8,0.0,7.3,,,,HOLD_SLACK_MARGIN 8 (15): 1310 endpoints under the margin; 1524 hold buffers after the tree (2975); 181 on scan inputs (1181)
 margin-8-grt,2026-12-23,1853bac-dirty,global route,7.6,0.0,5.4,0,,7501.8,HOLD_SLACK_MARGIN 8: repair at global route 159 endpoints and 357 buffers; 1877 hold buffers (3087 at 15 ps); 52976 cells
