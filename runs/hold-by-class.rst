@@ -102,9 +102,46 @@ above leads one to expect. The SRAM inputs and the flop D paths across
 gates, whose slack moves most in routing, are then left closer to 0 before
 the ECO stage.
 
+The same clone then ran ``make eco`` (detailed route at 14 threads, alone on
+the machine; violations 18,662, 2,580, 1,798, 81, ..., 0). Final report of
+the ECO stage (``logs/7_eco.log``), before and after its repair::
+
+   Slack slow setup WNS      4.1 TNS        0.0  hold WNS      2.5 TNS        0.0 ps
+   Slack fast setup WNS    226.3 TNS        0.0  hold WNS    -24.8 TNS     -745.7 ps
+   [INFO RSZ-0046] Found 153 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 257 hold buffers.
+   ECO: 523 nets to route again
+   Slack slow setup WNS     -8.5 TNS      -12.8  hold WNS     20.5 TNS        0.0 ps
+   Slack fast setup WNS    193.5 TNS        0.0  hold WNS      4.1 TNS        0.0 ps
+   Cells 53234, area 7528.3 um2, SLVT 565 (1.1%)
+
+===============================  ==============  ==============
+Figure, routed after the ECO     release-1.1     margin-8
+===============================  ==============  ==============
+hold buffers                     3,166           2,134
+of them driving scan inputs      1,225           209
+driving logic inputs             1,659           1,683
+driving flop D                   180             119
+driving SRAM inputs              96              94
+cells (final report)             54,267          53,234
+area (um2, final report)         7,641.2         7,528.3
+setup WNS at SS (ps)             +6.7            -8.5
+hold WNS at FF (ps)              +6.3            +4.1
+===============================  ==============  ==============
+
+With the lower margin, routing left 153 endpoints under the ECO's 6 ps
+(49 in release-1.1) and the routed hold WNS at FF fell to -24.8 ps. The
+ECO's 257 hold buffers and the 523 nets it routed again then broke setup at
+SS by 8.5 ps, which the ECO's single round does not repair again. The run
+does not sign off, and sign-off was not run on it. The 1,000 buffers saved
+on scan inputs are the gain that a margin by class could keep while the
+other endpoints keep 15 ps.
+
 Not done
 --------
 
 * The slack before the repair was not kept, so the count of hold buffers
   that a margin by class would save was measured only for a lower margin on
   every endpoint (margin-8).
+* Run margin-8 misses setup at SS by 8.5 ps after the ECO. The failing
+  paths were not read, and sign-off was not run on it.

@@ -40,3 +40,4 @@ release-1.1,2026-12-23,69e5fb5,signoff,6.7,0.0,6.3,0,0,7641.2,clean clone beside
 hold-by-class,2026-12-23,650bdc7,global route,,,,,,,make hold-by-class on the databases of release-1.1 (69e5fb5): hold at FF of every endpoint at global route (estimate) and routed (extracted) by class; scan hops below one gate move -0.8 ps mean and -2.9 ps at p5; SRAM inputs -9.1 mean and -16.7 at p5
 margin-8-cts,2026-12-23,1853bac-dirty,cts,9.8,0.0,7.3,,,,HOLD_SLACK_MARGIN 8 (15): 1310 endpoints under the margin; 1524 hold buffers after the tree (2975); 181 on scan inputs (1181)
 margin-8-grt,2026-12-23,1853bac-dirty,global route,7.6,0.0,5.4,0,,7501.8,HOLD_SLACK_MARGIN 8: repair at global route 159 endpoints and 357 buffers; 1877 hold buffers (3087 at 15 ps); 52976 cells
+margin-8-eco,2026-12-23,1853bac-dirty,eco,-8.5,-12.8,4.1,0,0,7528.3,HOLD_SLACK_MARGIN 8: routed hold WNS -24.8 ps at FF; ECO 153 endpoints and 257 hold buffers; 523 nets routed again; setup at SS -8.5 ps after the ECO; 2134 hold buffers (3166 in release-1.1); 53234 cells; not signed off

@@ -133,8 +133,9 @@ What is open:
   5th percentile and that of SRAM inputs by -16.7 ps (`runs/hold-by-class.rst`),
   so the one margin is too large on the first and too small on the second.
   The flow's repair has no margin by class. A margin of 8 ps on every
-  endpoint left 1,877 hold buffers at global route against 3,087 (run
-  margin-8); it was not taken through routing for a release. The SRAMs
+  endpoint (run margin-8) left 2,134 hold buffers after routing and the ECO
+  against 3,166, but the ECO's larger hold repair broke setup at SS by
+  8.5 ps, so it is not a release. The SRAMs
   still hang on the register tree.
 * In release 1.1 the static drop on VDD is 1.67%, against 1.62% in release
   1.0.1 (limit 3%): the worst point moved 9 um and lost 0.3 mV while the
