@@ -118,9 +118,9 @@ Shard sizes
 
 The sizes EDGES, SOURCES and DESTS are sampled from the CSR registers at the
 clock edge that accepts the shard's first beat. A CSR register is written at
-the ``lite_clk`` edge after both its address and data beats have been
-accepted. A write at or after the edge that accepts the first beat is not seen
-by this shard, and takes effect at the next one.
+the ``lite_clk`` edge that follows the edge accepting the later of its address
+and data beats. A write at or after the edge that accepts the first beat is not
+seen by this shard, and takes effect at the next one.
 
 An edge with a source of SOURCES or more, or a destination of DESTS or more,
 is dropped. It still counts as a beat of the shard, but it is not computed.
@@ -169,6 +169,7 @@ that shard's own sizes. Destination ``d`` is sent as four beats, ``4d`` to
 ``4d+3``, so the drain has ``4 * DESTS`` beats in ascending order. Beat
 ``4d+q`` carries ``acc[d][4q+j]`` in bits ``32j+31:32j``, ``j`` = 0 to 3.
 ``acc_tlast`` is high on the last beat of the drain, and on no other.
+``acc_tvalid`` first rises at the third ``clk`` edge after the compute ends.
 
 The drain keeps to AXI4-Stream. ``acc_tvalid`` stays high until the beat is
 accepted, and ``acc_tdata`` and ``acc_tlast`` do not change meanwhile. With
@@ -182,14 +183,17 @@ Shard timing
 ------------
 
 The shard figure counts the cycles from the clock edge that accepts a shard's
-first edge beat to the edge that writes its last accumulator sum. It is taken
-for shards of 512 edges of 16 types with uniformly random types and
-destinations, sent back to back with a load packet each and ``acc_tready``
-high. With four columns it must not exceed 4,000 cycles. Every bucket streams
-once per slice of its matrix, so with two columns the passes double and the
-2,048 compute cycles of that budget double with them, which gives a limit of
-6,048 cycles. The block is built with two columns (see ``plan.rst``). The
-SHARD_CYCLES register gives the figure of the last shard computed.
+first edge beat to the edge that writes its last accumulator sum. The compute
+ends at the clock edge after the one that writes the shard's last sum. For a
+shard with no kept edge, the figure counts to the edge before its compute
+ends. It is taken for shards of 512 edges of 16 types with uniformly random
+types and destinations, sent back to back with a load packet each and
+``acc_tready`` high. With four columns it must not exceed 4,000 cycles. Every
+bucket streams once per slice of its matrix, so with two columns the passes
+double and the 2,048 compute cycles of that budget double with them, which
+gives a limit of 6,048 cycles. The block is built with two columns (see
+``plan.rst``). The SHARD_CYCLES register gives the figure of the last shard
+computed.
 
 Shards overlap as follows. Shard n+1 can be received while shard n drains.
 Shard n+1's compute waits for its own sort, for its packet's TLAST and for the
@@ -227,20 +231,20 @@ Offset   Name          Type  Reset       Contents
 
 STATUS bits:
 
-====  ==============  ======  ==========================================================
+====  ==============  ======  ====================================================================
 Bit   Name            Kind    Meaning
-====  ==============  ======  ==========================================================
-0     ENABLED         level   The ports may start a new shard or packet
+====  ==============  ======  ====================================================================
+0     ENABLED         level   An ENABLE has taken effect since the last reset of either domain
 1     CLEARING        level   The core is in reset or clearing its accumulators
 2     INGEST          level   A shard's edges are being received
-3     COMPUTE         level   A shard is being sorted or computed
+3     COMPUTE         level   A shard is being sorted, waits for its compute, or is being computed
 4     DRAIN           level   A drain is in progress
 5     LOAD_OPEN       level   ``load_tready`` is high
 8     TLAST_EARLY     sticky  A shard ended on TLAST before EDGES beats
 9     TLAST_MISSING   sticky  A shard reached EDGES beats without TLAST
 10    EDGE_DROPPED    sticky  An edge was dropped for an index out of range
 11    SHARD_DONE      sticky  A drain completed
-====  ==============  ======  ==========================================================
+====  ==============  ======  ====================================================================
 
 The counters count on ``clk`` and wrap at 32 bits. Sticky bits and counters are
 kept in the ``clk`` domain, so no one-cycle event is missed. They are cleared
@@ -251,7 +255,8 @@ are enabled has no further effect. Writing 1 to CONTROL.CLEAR clears the
 counters, SHARD_CYCLES and the sticky bits. Each command acts exactly once for each write, and
 only when byte 0 of ``csr_wstrb`` is set. A CONTROL write while STATUS.CLEARING
 is set is answered with SLVERR and has no effect, so ENABLE must be written
-after CLEARING has fallen.
+after CLEARING has fallen. A command has acted by the first edge at which its
+write response can be accepted.
 
 AXI4-Lite rules
 ---------------
@@ -273,7 +278,8 @@ AXI4-Lite rules
 Resets
 ------
 
-Both resets are active low and synchronous. Each is registered once on entry,
+Both resets are active low and synchronous. A reset ends at the first edge of
+its own clock that samples it high. Each is registered once on entry,
 and a port's ready and valid outputs also fall at the first edge of their own
 clock that samples the reset low. No port accepts a transfer while the logic
 behind it is in reset.
@@ -289,7 +295,8 @@ Core reset alone (``rst_n`` low, ``lite_rst_n`` high):
   takes 256 cycles. STATUS.CLEARING is high from the reset until the clearing
   ends. Counters, SHARD_CYCLES and sticky bits are zero after it.
 * Memory words written by a packet cut off by the reset keep the values
-  written. Words that the packet did not reach keep their old values.
+  written. Words that the packet did not reach keep their old values. A load
+  beat accepted at the edge that samples ``rst_n`` low is written.
 * The edge and load ports stay closed after the clearing until ENABLE is
   written again, so the host can flush its side first. The rest of an abandoned
   shard or packet must not be sent again as it was: after ENABLE, the next edge
@@ -311,7 +318,7 @@ CSR reset alone (``lite_rst_n`` low, ``rst_n`` high):
   ones until ENABLE is written again. The CSR reset reaches the core through
   its register, so a first beat accepted at the ``clk`` edge right after the
   ``lite_clk`` edge that samples ``lite_rst_n`` low still starts a shard or
-  packet.
+  packet, with the sizes from before the reset.
 * The reset is not taken as a command. Counters and sticky bits keep their
   values.
 * In the first ``lite_clk`` cycle after the reset ends, ``csr_awready``,

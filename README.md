@@ -62,6 +62,7 @@ table of runs is `runs/runs.csv`.
 | Hold buffers | at most 5,000 | 3,211 | 3,166 |
 | Instances | about 50,000 | 54,312 | 54,267 |
 | Standard-cell area | | 7,647.8 um2 | 7,641.2 um2 |
+| Vt mix | SLVT at most 25% of cells, LVT unrestricted | within 25% by `make targets` in run `release-1.2`; the share itself was not written into the run's record | 1.0%, 549 SLVT cells (run `release-1.1`) |
 | Power, sustained workload | below release 1.1 on the same limits | 67.43 mW at TT: SRAM macros 43.37 mW, of which 30.0 mW allowance and 13.37 mW Liberty power, clock 7.67, sequential 6.99, combinational 9.39 mW | 86.37 mW at TT [62.37 mW]: SRAM macros 62.14 [38.14] mW, of which 30.0 [6.0] mW allowance and 32.14 mW Liberty power, clock 7.74, sequential 7.04, combinational 9.45 mW |
 | Each macro against its clock openings | within 5% | all ten within 0.01% (`make sram-gate-power`): 13,063 openings for each accumulator bank, 2,560 for each arrival memory, 11,520 for each sorted memory, 20,957 for the feature memory and 10,721 for the weight memory in 29,018 cycles | every cycle an opening (29,018 in the workload) |
 | Static IR drop | 3% per rail | 1.53% on VDD, 1.28% on VSS | 2.06% on VDD, 1.71% on VSS [1.67% and 1.48%] |
@@ -130,9 +131,8 @@ What is closed:
 
 What is open:
 
-* `signoff/pending` is empty. Rebuilding release 1.1's database takes about
-  2 h 15 min from a clean checkout, and release 1.2's ECO about 2 h more
-  (run `release-1.2`).
+* Rebuilding release 1.1's database takes about 2 h 15 min from a clean
+  checkout, and release 1.2's ECO about 2 h more (run `release-1.2`).
 * Release 1.2 misses the port skew limit on 2 of 332 port registers (57.2 ps at SS, 49.8 at TT, 46.1 at FF against 44.45 ps), because the rerouted trunk `clknet_2_2_0_clk_regs` clocks the registers below it up to 27 ps later at SS than in release 1.1. Setup at SS is met by 8.4 ps and hold at FF by 5.5 ps.
 * The ECO routes the three clock trunks that feed the gates again, because
   a gate's clock pin stands where the buffer's input stood. Routed, they
